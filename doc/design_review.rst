@@ -1,0 +1,155 @@
+Viking-AXC design review
+========================
+
+The architecture plan was reviewed against the requirements before design work
+started, by working concrete cases through it. Every fault that could be shown
+with a failing case is listed below with the fix taken into the specification
+and the test or run that covers it. A second set of cases, found later by
+reading the plan, is listed after the first. No requirement was eased by any
+fix.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - Symbols k to k+3, a gap, then k+4. When k+4 reaches S2 the noise
+       register holds n(k+3), but its lag-two operand is n(k+2). A loop copy
+       of the noise register alone cannot give it, so the first symbol after
+       every gap is wrong and the error spreads through history and LMS.
+     - high
+     - The loop side keeps the previous noise value too, and a 2:1 select
+       driven by the registered S3 valid bit picks the lag-two operand. The
+       select is inside the loop's timing budget.
+     - testbench runs ``line`` (four in five), ``gaps`` (two seeds) and
+       ``vectors`` (model vectors offered with gaps), all checked symbol by
+       symbol against the reference models
+   * - R2
+     - The sample joins the carry-save tree before the prediction is
+       truncated, which gives floor(x - p) where x - floor(p) is required.
+       With x = 1.0 and p = 2^-11 the soft output is 31/32 instead of 1.0.
+     - medium
+     - A constant row of 2^-5 - 2^-11 joins the tree. The noise estimate is
+       the sample minus the unwrapped decision, which equals the residual
+       plus the truncated prediction.
+     - the model's ``model_truncation`` vectors (a directed symbol at x = 1.0,
+       p = 2^-11, and many symbols with fraction bits below 2^-5) in the
+       ``vectors`` run
+   * - R3
+     - The workload offers samples from reset release. Reset
+       synchronization and the five-cycle latency leave at most 995 decisions
+       in the first 1,000-cycle window, so ``bench_symbols_per_kcycle`` fails
+       for a correct design.
+     - medium
+     - Windows are counted for each port from its first ``dec_valid`` after
+       reset to the decision of the last offered sample.
+     - the ``workload`` run's ``FIGURE symbols_per_kcycle`` line, and the
+       ``bubble`` run, which checks that one inserted bubble gives 999
+   * - R4
+     - A gate-level run from a random start holds ``rst_n`` low. Reset
+       clears the valid bits, the coefficient banks' clock gates close, and
+       the accumulators keep their random start values.
+     - high
+     - Every clock-gate enable includes its domain's synchronous reset, and
+       each reset pin stays low for at least two edges of its clock.
+     - sign-off gatesim from random starts and all ones; the four-state
+       reset simulation; the ``core_reset`` run, with a reset at every phase
+       of the line pattern
+   * - R5
+     - A ring read is in its handshake when ``rst_n`` alone falls. The core's
+       reset clears the held word and the acknowledge, so the node can load a
+       mix of old and cleared bits and send it as a good reply.
+     - high
+     - The holding register has no reset and loads only on a served request.
+       ``rst_n`` clears only the acknowledge, ``armed`` and ``ready``, and the
+       node answers not-ready while the core is in reset.
+     - the ``core_reset`` run (reset at several offsets inside a read, and a
+       read in the first ring cycle after reset) and sign-off ``crossings``
+   * - R6
+     - At the slow corner one carry-save level costs about 90 ps. S1 at three
+       lags would reduce 24 rows to two and S2 15 rows with Booth, the operand
+       select and the encoder fanout, each about 64 ps over the cycle, while
+       S3 has about 250 ps unused.
+     - high
+     - S1 hands S2 at most six rows and S2 hands S3 four. The split is derived
+       again from placed timing at the chosen order.
+     - placed slow-corner timing of the tile, with the worst loop paths, in
+       the run records
+   * - R7
+     - The first outline of 62 um by 87 um at 58% holds 3,128 um2, which
+       leaves less than the smallest allowed cell for most of the 26,000 cells.
+     - high
+     - The outline is computed by the floorplan script from the counted cell
+       area after scan.
+     - the trial netlist's cell count and the floorplan script's utilization
+       figure, in the run records
+   * - R8
+     - ``ring_clk`` entering at the west must reach the last tile about
+       845 um away, which takes the top's share of insertion over 250 ps and
+       the total over 595 ps.
+     - medium
+     - ``ring_clk`` enters at the south centre beside ``clk`` with a trunk of
+       the same shape. Only the ring data pins stay at the west.
+     - the clock insertion and skew script on both clocks at every corner,
+       after the clock trees are built
+   * - R9
+     - One feed point per bump at a 50 um pitch gave 2.7% drop at
+       1.6 W/mm2, against an array share of 2.0%.
+     - medium
+     - Each bump feeds the M9 straps at points spread under its 16 um pad.
+       The limit is shared as 0.8% in the tile and 2.2% in the array.
+     - sign-off ``ir`` at both levels, with the bump map in the array's power
+       sources, after routing
+
+Two cases were left to the specification rather than counted as faults. The
+number of outstanding ring requests is settled as one, enforced by the ring
+master (case S1 below). The scan stitching must not end a chain on the first
+stage of a synchronizer, which the specification states as a rule of the scan
+script.
+
+Later cases
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1
+     - Replies from two tiles collide on the return path. A read of tile 11
+       leaves the master in ring cycle 0 and its reply reaches tile 0's return
+       register in cycle 29. A read of tile 0 sent in cycle 22 needs the same
+       register in cycle 29, and one reply is lost.
+     - high
+     - One request is outstanding on the whole ring. The master drops a
+       request that arrives before the previous reply and flags ``overrun`` in
+       the next reply. The west port's rule is stated in the interface
+       description.
+     - the ``ring`` run (a second request before the reply is dropped and
+       flagged)
+   * - S2
+     - ``rst_n`` may be low for two ``clk`` edges, about 2 ns, while the node
+       samples the core's state every 5 ns, so a short core reset can pass
+       unseen. If the core then serves the still-high request again it
+       reloads the holding register while the node takes it; if it waits for
+       a new rising request, the node waits forever.
+     - high
+     - The core's ``ready`` flag stays low for 16 cycles after its reset ends,
+       so the node sees every reset. The core serves a request only when
+       armed, and is armed only after it has seen the request low. The node
+       answers not-ready when ``ready`` is low at arrival or falls while it
+       waits.
+     - the ``core_reset`` run (two-cycle resets at several offsets inside a
+       read)
