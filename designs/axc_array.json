@@ -1,0 +1,88 @@
+{
+  "top": "axc_array",
+  "files": [
+    "rtl/axc_clock_gate.v",
+    "rtl/axc_sync.v",
+    "rtl/axc_reset_sync.v",
+    "rtl/axc_csa_tree.v",
+    "rtl/axc_booth_encoder.v",
+    "rtl/axc_booth_product.v",
+    "rtl/axc_slicer.v",
+    "rtl/axc_lms_bank.v",
+    "rtl/axc_datapath.v",
+    "rtl/axc_err_power.v",
+    "rtl/axc_ring_core.v",
+    "rtl/axc_ring_node.v",
+    "rtl/axc_tile.v",
+    "rtl/axc_sequencer.v",
+    "rtl/axc_ring_master.v",
+    "rtl/axc_array.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "axc_array_tb",
+    "files": [
+      "tb/axc_array_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=bubble",
+      "+test=line",
+      "+test=gaps +seed=1",
+      "+test=gaps +seed=2",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring",
+      "+test=transport",
+      "+test=extremes",
+      "+test=vectors"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/axc_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/axc_array/config.mk",
+    "sdc": [
+      "constraints/axc_array_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,2 @@
+include = "signoff/axc_array.limits.toml"
+design = "designs/axc_array.json"

@@ -1,0 +1,2 @@
+include = "signoff/axc_tile.limits.toml"
+design = "designs/axc_tile.json"
