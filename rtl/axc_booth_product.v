@@ -26,8 +26,8 @@ module axc_booth_product #(
                                 | ({11{minus_one[digit]}} & times_minus_one)
                                 | ({11{minus_two[digit]}} & times_minus_two);
 
-            // sign bit inverted, which adds 2^10 to the row; the bias is
-            // removed by the constant row
+            // sign bit inverted, which adds 2^10 to the row and is taken
+            // back by the constant row
             wire [WIDTH-1:0] biased = {{(WIDTH-11){1'b0}}, ~partial[10], partial[9:0]};
 
             assign rows[digit*WIDTH +: WIDTH] = biased << (2 * digit);

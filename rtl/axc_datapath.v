@@ -50,9 +50,8 @@ module axc_datapath #(
             valid_s1 <= smp_valid;
     end
 
-    // pipeline state
-    // Both noise copies and both s3 valid bits carry keep, because otherwise
-    // synthesis folds the loop copy back into its twin.
+    // Both noise copies and both s3 valid bits carry keep, or synthesis folds
+    // each loop copy back into its twin.
     reg                      valid_s2;
     (* keep *) reg           valid_s3;
     reg                      valid_s4;
@@ -313,8 +312,7 @@ module axc_datapath #(
         end
     end
 
-    // copy of the newest two noise values for the lag-two encoders only;
-    // kept apart from the history so the loop sees a light load
+    // newest two noise values again, read only by the lag-two encoders
     always @(posedge clk) begin
         if (!core_rst_n) begin
             loop_noise <= 24'd0;
@@ -359,7 +357,7 @@ module axc_datapath #(
 
     assign residual_valid = valid_s4;
 
-    // lms update of the symbol three ahead of the one in s1
+    // lms update from symbol k-3 while symbol k is in s1
     wire lms_enable = (valid_s1 & lms_adapt) | ~core_rst_n;
     wire [4*PRED_LAGS*16-1:0] lms_delta;
     reg  [3:0] positive_pick;

@@ -20,7 +20,7 @@ module axc_slicer (
     wire [19:0] sum_row = pair[19:0];
     wire [19:0] carry_row = pair[39:20];
 
-    // y = x - p in units of 2^-5 sits at bits 19:6, only bits 15:6 are added out
+    // y = x - p (units of 2^-5) sits at bits 19:6 and only bits 15:6 are added out
     wire [15:0] total = sum_row[15:0] + carry_row[15:0];
     wire        low_carry = total[12] ^ sum_row[12] ^ carry_row[12];
 
@@ -32,9 +32,9 @@ module axc_slicer (
     wire [7:0] base = sample_high - {7'd0, ~sample[5]};
     wire [7:0] base_negated = ~base + 8'd1;
 
-    // The saturation compares bits 19:12 of y + 32 with the high bits of
-    // x - 32 straight from the two rows, in parallel with the carry out of the
-    // low twelve bits, and picks the outcome with that carry at the end.
+    // The saturation compares the high bits of y (bits 19:12 of the rows) with
+    // those of x - 32 straight from the two rows, in parallel with the carry
+    // out of the low twelve bits, and picks the outcome with that carry last.
     wire [7:0] high_sum = sum_row[19:12];
     wire [7:0] high_carry = carry_row[19:12];
     wire [7:0] gap_sum = high_sum ^ high_carry ^ base_negated;
