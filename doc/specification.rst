@@ -208,14 +208,16 @@ valid bit. The other copy feeds the history, the LMS updates and the counters.
 Error-power counters
 --------------------
 
-Each tile has one counter per pair. For every valid symbol leaving S3 it adds
+Each tile has one counter per pair. For every valid symbol in the S3 output
+register (cycle ``t+4`` for a sample on the pins in cycle ``t``) it adds
 ``E^2`` (0 to 1024, units of 2^-10) to a 24-bit sum. After ``2^W`` symbols the
 mean ``floor(sum / 2^W)`` (0 to 1024) is stored in the pair's result register
 and the sum and symbol count restart from zero. ``W = 6 + window`` with the
 3-bit ``window`` field of ``ERR_CONFIG``, so windows are 64 to 8192 symbols;
 the reset value of ``window`` is 4 (1024 symbols). A write of ``ERR_CONFIG``
-restarts the window: the sums and the count are cleared in the cycle the write
-is applied, and a symbol that leaves S3 in that cycle is not counted. The
+restarts the window. The sums and the count are cleared in the cycle the write
+is applied, and a symbol in the S3 output register in that cycle is not
+counted. A window that ended before that cycle is stored with its old length. The
 results are 0 after reset until the first window ends. A result is updated
 within four cycles after the last decision of its window leaves the tile.
 
@@ -237,8 +239,9 @@ The top holds the control-bus source register, which drives ``ctl_in`` of
 ``u_tile_0``. Each tile registers ``ctl_in`` every cycle without enable, uses
 slot 0 of its register, and drives ``ctl_out`` with the register rotated down
 by one slot (slot ``m+1`` moves to slot ``m``, slot 0 to slot 11). Tile ``i``
-therefore sees the slot of port ``i``. The tile's control register is cleared
-by reset. ``u_tile_11.ctl_out`` is left open.
+therefore sees the slot of port ``i``. The tile's control register and the
+control-bus source register are cleared by reset. ``u_tile_11.ctl_out`` is
+left open.
 
 Each port has a sequencer in the top on ``clk``. ``trn_done[p]`` and
 ``trn_restart[p]`` are events: a 1 in a cycle is one event. They pass through
@@ -256,7 +259,8 @@ Reset puts every sequencer in idle. A restart event wins over a done event in
 the same cycle. In tracking, the 10-bit step timer counts every cycle while
 ``s`` is below 12; when it reaches 1023, ``s`` rises by one and the timer
 restarts, so ``s`` steps from 6 to 12 in 6 x 1024 cycles after the done event.
-A restart returns ``s`` to 6.
+A restart returns ``s`` to 6. The step timer holds at 0 outside tracking and
+once ``s`` has reached 12.
 
 Timing of the chain: an event on a training pin in cycle ``c`` is in the port
 register in cycle ``c+1``, changes the sequencer state seen in cycle ``c+2``,
@@ -319,6 +323,18 @@ the master untaken and is answered with status 2. A node sends its reply on the
 return path, which is idle whenever a node replies because only one request is
 outstanding on the whole ring.
 
+A request header on the array's ``ring_in`` in ring cycle ``r`` is on
+``u_tile_i.ring_in`` in cycle ``r+2+i``, where the node of tile ``i`` takes it,
+and its data word follows in cycle ``r+3+i``. Each node adds one cycle in each
+direction. Reply latency also includes the crossing to the core clock and is
+not fixed.
+
+The node's reply header carries only the kind and the status; the master
+rebuilds the header for the west port from the request it holds. Data words
+that the master sends on have the frame bit clear. A reply header or a second
+header that arrives on the west port in place of a request is ignored, and a
+header on the return path with no request outstanding is ignored.
+
 The ring master accepts a request on the west port only when no request is
 outstanding. A request that arrives while one is outstanding is dropped, and
 the next reply carries ``overrun`` 1. The user must therefore send the next
@@ -335,7 +351,10 @@ side serves a request when the synchronized request is high, its own
 acknowledge is low, it is armed and it is ready. Serving loads the 16-bit
 holding register (reads) or applies the write, raises the acknowledge and
 clears ``armed``. The core side sets ``armed`` again only when it sees the
-synchronized request low, and lowers the acknowledge at the same time. The
+synchronized request low while ``ready`` is high, and lowers the acknowledge
+when it sees the synchronized request low. Waiting for ``ready`` avoids a
+race in which a request raised on a stale ``ready`` just after a core reset is
+served after the node has already answered status 1. The
 holding register has no reset and loads only when a request is served, so its
 value is stable while the node takes it.
 
@@ -347,7 +366,8 @@ by reset.
 
 The node, on a request for itself:
 
-#. If the synchronized ``ready`` is low, it replies with status 1.
+#. If the synchronized ``ready`` is low in the cycle of the data word, or the
+   synchronized acknowledge is still high, it replies with status 1.
 #. Otherwise it waits until the synchronized acknowledge is low, raises its
    request, and waits for the synchronized acknowledge. If ``ready`` falls
    while it waits, it lowers the request and replies with status 1.
@@ -364,16 +384,20 @@ Reset of one domain alone
   ``armed`` and ``ready`` are cleared. Samples offered while the local reset is
   asserted are ignored.
 - The node answers requests with status 1 until ``ready`` is seen again, about
-  16 cycles plus two ``ring_clk`` periods after the local reset ends. A request
-  in flight during the reset is answered with status 1, or with status 0 and a
-  value read before the reset; never with a mixture.
+  16 cycles plus two ``ring_clk`` periods after the local reset ends. A
+  request whose data word reaches the node while ``ready`` is low is answered
+  with status 1. A request in its handshake when the reset falls is answered
+  with status 1, or with status 0 and a value read before the reset, never with
+  a mixture. A request that reaches the node after ``ready`` is seen again is
+  served normally.
 - The host bus is not affected.
 
 ``ring_rst_n`` alone (the core runs on):
 
 - The master, the nodes and the ring registers are cleared, and the west port
   sends idle words and ignores requests while the ring reset is asserted.
-  A request outstanding at the reset gets no reply.
+  A request outstanding at the reset gets no reply. A reset between a reply
+  header and its data word leaves a header followed by an idle word.
 - The core side sees the request low, lowers its acknowledge and sets
   ``armed``. Datapath, coefficients, counters and ``ERR_CONFIG`` are not
   affected. A write that the core side has served is kept.
