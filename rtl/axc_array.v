@@ -1,4 +1,4 @@
-module axc_array #(parameter PRED_LAGS = 3) (
+module axc_array (
     input  wire         clk,
     input  wire         ring_clk,
     input  wire         rst_n,
@@ -179,7 +179,7 @@ module axc_array #(parameter PRED_LAGS = 3) (
                  ring_ret_9, ring_ret_10, ring_ret_11;
     wire [8:0]   scan_0, scan_1, scan_2, scan_3, scan_4, scan_5, scan_6, scan_7, scan_8, scan_9, scan_10;
 
-    axc_tile #(.PRED_LAGS(PRED_LAGS)) u_tile_0 (
+    axc_tile u_tile_0 (
         .clk(clk),
         .ring_clk(ring_clk),
         .rst_n(rst_n),
@@ -202,7 +202,7 @@ module axc_array #(parameter PRED_LAGS = 3) (
         .scan_out(scan_0)
     );
 
-    axc_tile #(.PRED_LAGS(PRED_LAGS)) u_tile_1 (
+    axc_tile u_tile_1 (
         .clk(clk),
         .ring_clk(ring_clk),
         .rst_n(rst_n),
@@ -225,7 +225,7 @@ module axc_array #(parameter PRED_LAGS = 3) (
         .scan_out(scan_1)
     );
 
-    axc_tile #(.PRED_LAGS(PRED_LAGS)) u_tile_2 (
+    axc_tile u_tile_2 (
         .clk(clk),
         .ring_clk(ring_clk),
         .rst_n(rst_n),
@@ -248,7 +248,7 @@ module axc_array #(parameter PRED_LAGS = 3) (
         .scan_out(scan_2)
     );
 
-    axc_tile #(.PRED_LAGS(PRED_LAGS)) u_tile_3 (
+    axc_tile u_tile_3 (
         .clk(clk),
         .ring_clk(ring_clk),
         .rst_n(rst_n),
@@ -271,7 +271,7 @@ module axc_array #(parameter PRED_LAGS = 3) (
         .scan_out(scan_3)
     );
 
-    axc_tile #(.PRED_LAGS(PRED_LAGS)) u_tile_4 (
+    axc_tile u_tile_4 (
         .clk(clk),
         .ring_clk(ring_clk),
         .rst_n(rst_n),
@@ -294,7 +294,7 @@ module axc_array #(parameter PRED_LAGS = 3) (
         .scan_out(scan_4)
     );
 
-    axc_tile #(.PRED_LAGS(PRED_LAGS)) u_tile_5 (
+    axc_tile u_tile_5 (
         .clk(clk),
         .ring_clk(ring_clk),
         .rst_n(rst_n),
@@ -317,7 +317,7 @@ module axc_array #(parameter PRED_LAGS = 3) (
         .scan_out(scan_5)
     );
 
-    axc_tile #(.PRED_LAGS(PRED_LAGS)) u_tile_6 (
+    axc_tile u_tile_6 (
         .clk(clk),
         .ring_clk(ring_clk),
         .rst_n(rst_n),
@@ -340,7 +340,7 @@ module axc_array #(parameter PRED_LAGS = 3) (
         .scan_out(scan_6)
     );
 
-    axc_tile #(.PRED_LAGS(PRED_LAGS)) u_tile_7 (
+    axc_tile u_tile_7 (
         .clk(clk),
         .ring_clk(ring_clk),
         .rst_n(rst_n),
@@ -363,7 +363,7 @@ module axc_array #(parameter PRED_LAGS = 3) (
         .scan_out(scan_7)
     );
 
-    axc_tile #(.PRED_LAGS(PRED_LAGS)) u_tile_8 (
+    axc_tile u_tile_8 (
         .clk(clk),
         .ring_clk(ring_clk),
         .rst_n(rst_n),
@@ -386,7 +386,7 @@ module axc_array #(parameter PRED_LAGS = 3) (
         .scan_out(scan_8)
     );
 
-    axc_tile #(.PRED_LAGS(PRED_LAGS)) u_tile_9 (
+    axc_tile u_tile_9 (
         .clk(clk),
         .ring_clk(ring_clk),
         .rst_n(rst_n),
@@ -409,7 +409,7 @@ module axc_array #(parameter PRED_LAGS = 3) (
         .scan_out(scan_9)
     );
 
-    axc_tile #(.PRED_LAGS(PRED_LAGS)) u_tile_10 (
+    axc_tile u_tile_10 (
         .clk(clk),
         .ring_clk(ring_clk),
         .rst_n(rst_n),
@@ -432,7 +432,7 @@ module axc_array #(parameter PRED_LAGS = 3) (
         .scan_out(scan_10)
     );
 
-    axc_tile #(.PRED_LAGS(PRED_LAGS)) u_tile_11 (
+    axc_tile u_tile_11 (
         .clk(clk),
         .ring_clk(ring_clk),
         .rst_n(rst_n),

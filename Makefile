@@ -1,0 +1,124 @@
+BUILD ?= build
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+
+ROOT := $(abspath .)
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+NUM_CORES := 8
+
+# tile flow
+TILE_WORK := $(abspath $(BUILD))/axc_tile
+TILE_RESULTS := $(TILE_WORK)/results/asap7/axc_tile/base
+TILE_LOGS := $(TILE_WORK)/logs/asap7/axc_tile/base
+TILE_OUT := $(TILE_WORK)/out
+TILE_ABSTRACT := $(abspath $(BUILD))/abstract/axc_tile
+
+# the platform sets its own list with '=', so the flops without a scan twin are barred here
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+TILE_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(ROOT)/flow/axc_tile/config.mk \
+	AXC_ROOT=$(ROOT) \
+	WORK_HOME=$(TILE_WORK) \
+	FLOW_VARIANT=base \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(TILE_DONT_USE)" \
+	$(if $(TILE_RTL),TILE_RTL="$(TILE_RTL)")
+
+TILE_SESSION = cd $(TILE_WORK) && env AXC_ROOT=$(ROOT) RESULTS=$(TILE_RESULTS) \
+	OUT=$(TILE_OUT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -threads $(NUM_CORES) -no_init -exit
+
+.PHONY: all
+all: tile-place tile-report
+
+.PHONY: tile-synth tile-floorplan tile-place tile-gp
+tile-synth:
+	$(TILE_FLOW) synth
+	mkdir -p $(TILE_OUT)
+	$(TILE_SESSION) $(ROOT)/flow/common/count_cells.tcl 2>&1 | tee $(TILE_OUT)/cell_count.txt
+
+tile-floorplan: tile-synth
+	$(TILE_FLOW) floorplan
+
+tile-gp: tile-floorplan
+	$(TILE_FLOW) 3_3_place_gp
+
+tile-place: tile-floorplan
+	$(TILE_FLOW) place
+
+# timing, congestion and a picture of the placed tile
+.PHONY: tile-report
+tile-report:
+	mkdir -p $(TILE_OUT)
+	$(TILE_SESSION) $(ROOT)/flow/common/place_report.tcl 2>&1 | tee $(TILE_OUT)/place_report.txt
+	$(TILE_SESSION) $(ROOT)/flow/common/congestion.tcl 2>&1 | tee $(TILE_OUT)/congestion.txt
+
+# one session a corner, so that each view keeps its own clock-to-output
+.PHONY: tile-abstract
+tile-abstract:
+	mkdir -p $(TILE_ABSTRACT)
+	for corner in slow fast; do \
+		cd $(TILE_WORK) && env AXC_ROOT=$(ROOT) RESULTS=$(TILE_RESULTS) AXC_CORNER=$$corner \
+			ABSTRACT=$(TILE_ABSTRACT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+			$(OPENROAD) -threads $(NUM_CORES) -no_init -exit $(ROOT)/flow/common/abstract.tcl \
+			> $(TILE_ABSTRACT)/abstract_$$corner.log 2>&1 || { tail -n 20 $(TILE_ABSTRACT)/abstract_$$corner.log; exit 1; }; \
+		tail -n 1 $(TILE_ABSTRACT)/abstract_$$corner.log; \
+	done
+
+# checks
+.PHONY: ci-tile check-floorplan test-check-floorplan
+# an SDC line that matches nothing shows only as a warning of the timer
+SDC_WARNINGS := \[WARNING STA-[0-9]+\] .*(not found|no valid objects|matches no|no objects)
+
+ci-tile: tile-gp
+	mkdir -p $(TILE_OUT)
+	$(TILE_SESSION) $(ROOT)/flow/common/ci_checks.tcl 2>&1 | tee $(TILE_OUT)/ci_checks.txt
+	for mode in func shift; do \
+		export CI_MODE=$$mode; \
+		$(TILE_SESSION) $(ROOT)/flow/common/ci_checks.tcl 2>&1 | tee -a $(TILE_OUT)/ci_checks.txt || exit 1; \
+	done
+	@if grep -HE '$(SDC_WARNINGS)' $(TILE_OUT)/ci_checks.txt $(TILE_LOGS)/[123]_*.log | grep -v 'STA-1111'; then \
+		echo "FAIL sdc: constraints that match nothing"; exit 1; \
+	fi
+	@echo "PASS sdc: every constraint matches"
+	$(MAKE) --no-print-directory check-floorplan LAYOUT_STAGE=3_3_place_gp
+
+LAYOUT_STAGE ?= 3_place
+
+check-floorplan:
+	cd $(TILE_WORK) && env AXC_ROOT=$(ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		CHECK_FLOORPLAN=$(TILE_RESULTS)/2_1_floorplan.odb \
+		CHECK_LAYOUT=$(TILE_RESULTS)/$(LAYOUT_STAGE).odb \
+		CHECK_CONFIG=$(ROOT)/flow/axc_tile/config.mk \
+		$(OPENROAD) -no_init -exit $(ROOT)/scripts/check_floorplan.tcl
+
+# each bad case must be refused for its own fault
+FLOORPLAN_CASES := \
+	misaligned_pin:floorplan_misaligned_pin.def:$(ROOT)/flow/axc_tile/config.mk:alignment:ctl_out[0] \
+	max_layer:floorplan_misaligned_pin.def:$(ROOT)/tests/cases/floorplan_max_layer.mk:layers:MAX_ROUTING_LAYER
+
+test-check-floorplan:
+	@for case in $(FLOORPLAN_CASES); do \
+		IFS=: read -r name layout config fault detail <<< "$$case"; \
+		log=$$(mktemp); \
+		if env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+			CHECK_FLOORPLAN=$(ROOT)/tests/cases/$$layout CHECK_LAYOUT=$(ROOT)/tests/cases/$$layout \
+			CHECK_CONFIG=$$config \
+			$(OPENROAD) -no_init -exit $(ROOT)/scripts/check_floorplan.tcl >$$log 2>&1; then \
+			echo "$$name: passed the floorplan check"; cat $$log; rm -f $$log; exit 1; \
+		fi; \
+		if ! grep -F "FAIL $$fault:" $$log | grep -qF "$$detail"; then \
+			echo "$$name: refused, but not for $$fault ($$detail)"; cat $$log; rm -f $$log; exit 1; \
+		fi; \
+		grep -F "FAIL $$fault:" $$log; rm -f $$log; \
+		echo "$$name: refused as expected"; \
+	done
+
+.PHONY: clean-tile
+clean-tile:
+	rm -rf $(TILE_WORK)
+
+-include flow/axc_array/array.mk

@@ -1,0 +1,60 @@
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+ARRAY_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+ARRAY_CORES ?= 4
+ARRAY_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+TILE_VIEWS ?= $(if $(TILE_ABSTRACT),$(TILE_ABSTRACT),$(abspath $(BUILD))/abstract/axc_tile)
+TILE_LEF ?= $(TILE_VIEWS)/axc_tile.lef
+TILE_LIB_SLOW ?= $(TILE_VIEWS)/axc_tile_slow.lib
+TILE_LIB_FAST ?= $(TILE_VIEWS)/axc_tile_fast.lib
+
+ARRAY_WORK := $(abspath $(BUILD))/axc_array
+ARRAY_RESULTS := $(ARRAY_WORK)/results/asap7/axc_array/base
+ARRAY_OUT := $(ARRAY_WORK)/out
+
+# the platform sets its own list with '=', so the flops without a scan twin are barred here
+ARRAY_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ARRAY_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(ARRAY_ROOT)/flow/axc_array/config.mk \
+	AXC_ROOT=$(ARRAY_ROOT) \
+	WORK_HOME=$(ARRAY_WORK) \
+	FLOW_VARIANT=base \
+	NUM_CORES=$(ARRAY_CORES) \
+	DONT_USE_CELLS="$(ARRAY_DONT_USE)" \
+	TILE_LEF=$(abspath $(TILE_LEF)) \
+	TILE_LIB_SLOW=$(abspath $(TILE_LIB_SLOW)) \
+	TILE_LIB_FAST=$(abspath $(TILE_LIB_FAST))
+
+ARRAY_SESSION = cd $(ARRAY_WORK) && env AXC_ROOT=$(ARRAY_ROOT) RESULTS=$(ARRAY_RESULTS) OUT=$(ARRAY_OUT) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TILE_LEF=$(abspath $(TILE_LEF)) \
+	TILE_LIB_SLOW=$(abspath $(TILE_LIB_SLOW)) TILE_LIB_FAST=$(abspath $(TILE_LIB_FAST))
+
+.PHONY: synth-array floorplan-array place-array report-array clean-array
+
+$(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST):
+	@echo "$@ is missing: write the tile's views first (make tile-abstract)" >&2; exit 1
+
+synth-array: $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
+	$(ARRAY_FLOW) synth
+
+floorplan-array: synth-array
+	$(ARRAY_FLOW) floorplan
+
+place-array: floorplan-array
+	$(ARRAY_FLOW) place
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) report-array
+
+# slow-corner timing of the placed array in each mode, and a picture
+report-array:
+	mkdir -p $(ARRAY_OUT)
+	for mode in func shift; do \
+		$(ARRAY_SESSION) AXC_MODE=$$mode openroad -threads $(ARRAY_CORES) -no_init -exit \
+			$(ARRAY_ROOT)/flow/axc_array/place_report.tcl 2>&1 | tee $(ARRAY_OUT)/place_$$mode.txt || exit 1; \
+	done
+	$(ARRAY_SESSION) openroad -no_init -exit $(ARRAY_ROOT)/flow/axc_array/placed_boxes.tcl > $(ARRAY_OUT)/placed_boxes.log 2>&1
+	$(ARRAY_SESSION) $(ARRAY_PYTHON) $(ARRAY_ROOT)/flow/axc_array/place_image.py
+
+clean-array:
+	rm -rf $(ARRAY_WORK)

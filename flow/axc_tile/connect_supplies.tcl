@@ -1,0 +1,2 @@
+# cells added by this stage get their supply pins
+global_connect
