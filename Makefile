@@ -56,6 +56,15 @@ tile-report:
 	$(TILE_SESSION) $(ROOT)/flow/common/place_report.tcl 2>&1 | tee $(TILE_OUT)/place_report.txt
 	$(TILE_SESSION) $(ROOT)/flow/common/congestion.tcl 2>&1 | tee $(TILE_OUT)/congestion.txt
 
+# small picture of a stage for runs/, e.g. make tile-picture PICTURE=runs/t03_tile_placed.png
+PICTURE_STAGE ?= 3_place
+PICTURE_WIDTH ?= 320
+.PHONY: tile-picture
+tile-picture:
+	cd $(TILE_WORK) && env AXC_ROOT=$(ROOT) RESULTS=$(TILE_RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(PICTURE_STAGE) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+		PICTURE=$(abspath $(PICTURE)) $(OPENROAD) -no_init -exit $(ROOT)/flow/common/picture.tcl
+
 # one session a corner, so that each view keeps its own clock-to-output
 .PHONY: tile-abstract
 tile-abstract:
@@ -117,8 +126,49 @@ test-check-floorplan:
 		echo "$$name: refused as expected"; \
 	done
 
+# four-state reset simulation, and the bad case it must refuse
+.PHONY: check-reset-x test-check-reset-x
+check-reset-x:
+	BUILD=$(abspath $(BUILD)) scripts/check_reset_x.sh rtl
+
+test-check-reset-x:
+	rm -rf $(BUILD)/reset_x_fault
+	mkdir -p $(BUILD)/reset_x_fault
+	cp -r rtl $(BUILD)/reset_x_fault/rtl
+	patch -d $(BUILD)/reset_x_fault -p1 < tests/cases/reset_x_gate_without_reset.patch
+	@if BUILD=$(abspath $(BUILD))/reset_x_fault scripts/check_reset_x.sh $(BUILD)/reset_x_fault/rtl > $(BUILD)/reset_x_fault/check.log 2>&1; then \
+		echo "gate without reset: passed the reset check"; exit 1; \
+	fi
+	@grep '^unknown' $(BUILD)/reset_x_fault/check.log
+	@echo "gate without reset: refused as expected"
+
+# sign-off groups that need no layout
+SIGNOFF_CORES := 8
+.PHONY: ci-function
+ci-function:
+	signoff run signoff/axc_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_tile_function
+	signoff run signoff/axc_array.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_array_function
+
+# constraints and taps of both levels, on the placed tile and the synthesized top
+.PHONY: ci-early
+ci-early:
+	signoff run signoff/axc_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_tile_early
+	signoff run signoff/axc_array.toml --early $(ARRAY_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_array_early
+
+# the test command: function on both levels, the tile through global placement with its
+# checks, views from that placement for the top's synthesis, and early sign-off of both
+.PHONY: ci
+ci:
+	$(MAKE) --no-print-directory ci-function
+	$(MAKE) --no-print-directory check-reset-x test-check-reset-x
+	$(MAKE) --no-print-directory ci-tile test-check-floorplan
+	$(MAKE) --no-print-directory tile-abstract ABSTRACT_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory synth-array
+	$(MAKE) --no-print-directory ci-early
+
 .PHONY: clean-tile
 clean-tile:
 	rm -rf $(TILE_WORK)
 
 -include flow/axc_array/array.mk
+-include flow/axc_tile/backend.mk

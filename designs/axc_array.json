@@ -69,7 +69,9 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/axc_model.py",
-  "macros": [],
+  "macros": [
+    "axc_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/axc_array/config.mk",

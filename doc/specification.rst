@@ -82,7 +82,10 @@ residual ``e``     Q1.5      6       -1 to 1 - 2^-5
 Prediction
 ----------
 
-``PRED_LAGS`` (written ``L``) sets the lags 2 to ``L+1``. It may be 2 to 5.
+``PRED_LAGS`` (written ``L``) sets the lags 2 to ``L+1``. It may be 2 to 5,
+and is 2 in this implementation: the first synthesis of the whole tile gave
+39,304 cells at three lags and 26,982 at two, and two lags come nearest the
+aim of 26,000 cells a tile. Each tile therefore holds 32 coefficients.
 Symbols are indexed by ``k``, which advances only on a valid sample. For pair
 ``q`` of symbol ``k`` the prediction is the exact sum
 
@@ -401,6 +404,38 @@ Reset of one domain alone
 - The core side sees the request low, lowers its acknowledge and sets
   ``armed``. Datapath, coefficients, counters and ``ERR_CONFIG`` are not
   affected. A write that the core side has served is kept.
+
+Tile port budgets
+-----------------
+
+The tile's port delays count from the mean clock arrival at the tile's own
+registers, like those of the array. They follow from the array's budgets and
+the wiring of the top. On a path between two tiles the output budget of the
+sending tile and the input budget of the receiving tile together cover the
+period, the channel wire and the clock skew between the two tiles.
+
+============================== ======== ======= ======= ==========================================
+port                           clock    input   output  derivation
+============================== ======== ======= ======= ==========================================
+smp_data, smp_valid            clk      430 ps          array 400 ps, 30 ps from the south pins
+dec_level, dec_soft, dec_valid clk              430 ps  array 400 ps, 30 ps to the north pins
+host_in, host_out              clk      600 ps  550 ps  array 550 ps in and 500 ps out, 50 ps of
+                                                        wire at the ends of the row; 150 ps for
+                                                        channel and skew between tiles
+ctl_in, ctl_out                clk      600 ps  550 ps  as the host bus
+ring_in, ring_ret_in,          ring_clk 2600 ps 2600 ps array 2250 ps; 200 ps for channel and
+ring_out, ring_ret_out                                  skew between tiles
+scan_in, scan_out (shift)      chain    5500 ps 5000 ps 10 ns period; 500 ps for channel and skew
+============================== ======== ======= ======= ==========================================
+
+Chains 0 to 7 are timed on ``clk`` and chain 8 on ``ring_clk``. In ``func`` the
+scan ports take the budgets of the host bus (chains 0 to 7) and of the ring
+(chain 8). Every input and output has a minimum delay of 0. ``rst_n`` and
+``ring_rst_n`` are bounded to 1000 ps from the pin to the reset synchronizers,
+with no hold check. The crossings between ``clk`` and ``ring_clk`` (the
+request, acknowledge and ready synchronizers, the node's address, write flag
+and write data, and the core's holding register) are bounded to 1000 ps with
+the clock latency ignored, also with no hold check.
 
 Scan
 ----

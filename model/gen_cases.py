@@ -219,7 +219,7 @@ def write_vectors(path, comment, results):
 
 def main():
     parser = argparse.ArgumentParser(description="write Viking-AXC tile test vectors")
-    parser.add_argument("--pred-lags", type=int, default=3, choices=range(2, 6))
+    parser.add_argument("--pred-lags", type=int, default=2, choices=range(2, 6))
     parser.add_argument("--out-dir", type=pathlib.Path, default=DEFAULT_OUT)
     args = parser.parse_args()
     args.out_dir.mkdir(parents=True, exist_ok=True)

@@ -1,5 +1,5 @@
 module axc_datapath #(
-    parameter PRED_LAGS = 3
+    parameter PRED_LAGS = 2
 ) (
     input  wire        clk,
     input  wire        core_rst_n,

@@ -1,4 +1,4 @@
-module axc_tile #(parameter PRED_LAGS = 3) (
+module axc_tile #(parameter PRED_LAGS = 2) (
     input  wire         clk,
     input  wire         ring_clk,
     input  wire         rst_n,

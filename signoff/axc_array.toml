@@ -1,2 +1,87 @@
 include = "signoff/axc_array.limits.toml"
 design = "designs/axc_array.json"
+
+[files]
+synth = "build/axc_array/results/asap7/axc_array/base/1_2_yosys.v"
+odb = "build/axc_array/results/asap7/axc_array/base/6_final.odb"
+gds = "build/axc_array/results/asap7/axc_array/base/6_final.gds"
+
+[[macro]]
+name = "axc_tile"
+lef = "build/abstract/axc_tile/axc_tile.lef"
+gds = "build/axc_tile/results/asap7/axc_tile/base/6_final.gds"
+lib = { slow = "build/abstract/axc_tile/axc_tile_slow.lib", fast = "build/abstract/axc_tile/axc_tile_fast.lib" }
+
+# budgets the locked list leaves to the project: scan ports, and every port in shift,
+# where the SDC keeps the functional figures at the 10 ns period
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "trn_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "host_in*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "host_out*"
+modes = ["shift"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "ring_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.25]
+
+[[timing.port]]
+name = "ring_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.25]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[mode]]
+name = "func"
+sdc = ["constraints/axc_array_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/axc_array_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops head the chains, which are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous resets at the pins, released through the top's own reset synchronizers"
+
+[[coverage.exclude]]
+module = "axc_ring_node"
+text = ["default: begin"]
+reason = "the state register only ever holds the six encoded states, so no input reaches the default arm"

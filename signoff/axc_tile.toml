@@ -1,2 +1,107 @@
 include = "signoff/axc_tile.limits.toml"
 design = "designs/axc_tile.json"
+
+[files]
+synth = "build/axc_tile/results/asap7/axc_tile/base/1_2_yosys.v"
+odb = "build/axc_tile/results/asap7/axc_tile/base/6_final.odb"
+gds = "build/axc_tile/results/asap7/axc_tile/base/6_final.gds"
+
+# tile port budgets, derived from the array's in the specification, section Tile port budgets
+[[timing.port]]
+name = "smp_*"
+input_ns = [0.0, 0.43]
+
+[[timing.port]]
+name = "dec_*"
+output_ns = [0.0, 0.43]
+
+[[timing.port]]
+name = "host_in*"
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "host_out*"
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "ctl_in*"
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "ctl_out*"
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "ring_in*"
+input_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = "ring_ret_in*"
+input_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = "ring_out*"
+output_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = "ring_ret_out*"
+output_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = "scan_in[8]"
+modes = ["func"]
+input_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = "scan_out[8]"
+modes = ["func"]
+output_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[mode]]
+name = "func"
+sdc = ["constraints/axc_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/axc_tile_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at floorplan and the nine chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous resets at the pins, released through the tile's own reset synchronizers"
+
+[[coverage.exclude]]
+module = "axc_ring_node"
+text = ["default: begin"]
+reason = "the state register only ever holds the six encoded states, so no input reaches the default arm"

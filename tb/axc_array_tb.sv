@@ -4,7 +4,7 @@ module axc_array_tb;
 
   // must equal PRED_LAGS of the design. The ring run reads COEF on both sides
   // of the last lag and fails when the two differ.
-  localparam int LAGS = 3;
+  localparam int LAGS = 2;
   localparam int PORTS = 12;
   localparam int HIST = LAGS + 5;
   localparam int MAX_LOG = 16384;
@@ -22,6 +22,9 @@ module axc_array_tb;
 
   localparam int ADDR_ERR_CONFIG = 8'h04;
   localparam int ADDR_CTL_SLOT = 8'h05;
+
+  localparam realtime RING_PERIOD = 5.0;
+  localparam int READY_CYCLES = 16;
 
   real period = 1.0;
   string test_name = "";
@@ -120,6 +123,7 @@ module axc_array_tb;
   int cov_shift_round [16];
   int slot_s_min = 99;
   int slot_s_max = -1;
+  int windows_done [8];
 
   function automatic int predict(input int p, input int q);
     int sum = 0;
@@ -188,6 +192,7 @@ module axc_array_tb;
     for (int q = 0; q < 4; q++) err_sum[p][q] += squares[q];
     err_count[p]++;
     if (err_count[p] == (1 << (6 + err_window[p]))) begin
+      windows_done[err_window[p]]++;
       for (int q = 0; q < 4; q++) begin
         err_result[p][q] = err_sum[p][q] >> (6 + err_window[p]);
         err_sum[p][q] = 0;
@@ -315,6 +320,7 @@ module axc_array_tb;
   // stimulus plan
 
   int cyc = 0;
+  realtime cycle_start = 0;
   int mode [PORTS];
   int source [PORTS];
   int quota [PORTS];
@@ -601,6 +607,7 @@ module axc_array_tb;
     forever begin
       @(posedge clk);
       cyc++;
+      cycle_start = $realtime;
       if (cyc > max_cycles) fail($sformatf("watchdog: cycle %0d reached", cyc));
       model_edge();
       #(period * 0.2);
@@ -613,6 +620,7 @@ module axc_array_tb;
   // ring side
 
   int ring_cycle = 0;
+  realtime ring_edge_time = 0;
   int ring_epoch = 0;
   bit ring_resetting = 0;
   int ring_reset_fall = 0;
@@ -630,6 +638,7 @@ module axc_array_tb;
     forever begin
       @(posedge ring_clk);
       ring_cycle++;
+      ring_edge_time = $realtime;
       #4;
       if (ring_resetting) begin
         have_header = 0;
@@ -854,6 +863,66 @@ module axc_array_tb;
     rise = cyc + 1 + low_cycles;
   endtask
 
+  // requests timed against a core reset. A header on ring_in in ring cycle r
+  // reaches node i in cycle r + 2 + i, and the synchronized ready that the node
+  // samples with the data word is the ready seen at the rising edge of ring_clk
+  // that starts cycle r + 2 + i.
+
+  function automatic realtime ring_edge_of(input int count);
+    return ring_edge_time + RING_PERIOD * (count - ring_cycle);
+  endfunction
+
+  // call 1 ns after a rising edge of ring_clk
+  task automatic ring_access_at(input int header_cycle, input int tile, input int address,
+                                output int status, output logic [15:0] value);
+    bit got;
+    while (ring_cycle < header_cycle) begin
+      @(posedge ring_clk);
+      #1;
+    end
+    ring_access(tile, 0, address, 0, 1, got, status, value);
+    if (!got) fail("ring: read cancelled without a ring reset");
+  endtask
+
+  // the local reset ends between lead and lead + 1 clk periods before the
+  // ring edge at which the node samples ready for the request
+  task automatic read_after_reset(input int tile, input int address, input int lead, output int rise,
+                                  output int status, output logic [15:0] value);
+    int header_cycle;
+    int end_cycle;
+    @(posedge ring_clk);
+    #1;
+    header_cycle = ring_cycle + 6;
+    end_cycle = cyc - 1 + int'($ceil((ring_edge_of(header_cycle + 2 + tile) - cycle_start) / period - lead));
+    rise = end_cycle - 2;
+    if (rise - 4 <= cyc + 1) fail("read_after_reset: reset planned too late");
+    sched_rst[rise - 4] = 0;
+    sched_rst[rise] = 1;
+    sched_force[rise + 2] = 12'hFFF;
+    sched_restart[rise + 6] = 12'hFFF;
+    ring_access_at(header_cycle, tile, address, status, value);
+  endtask
+
+  // rst_n falls in the first clk cycle after the ring edge at which the node
+  // samples ready for the request, or one ring cycle later, so the node raises
+  // its request on a ready that is already low at the core
+  task automatic read_into_reset(input int tile, input int address, input int delay, output int rise,
+                                 output int status, output logic [15:0] value);
+    int header_cycle;
+    int fall;
+    @(posedge ring_clk);
+    #1;
+    header_cycle = ring_cycle + 4;
+    fall = cyc + 1 + int'($floor((ring_edge_of(header_cycle + 2 + tile + delay) - cycle_start) / period));
+    rise = fall + 6;
+    if (fall <= cyc + 1) fail("read_into_reset: reset planned too late");
+    sched_rst[fall] = 0;
+    sched_rst[rise] = 1;
+    sched_force[rise + 2] = 12'hFFF;
+    sched_restart[rise + 6] = 12'hFFF;
+    ring_access_at(header_cycle, tile, address, status, value);
+  endtask
+
   task automatic start_of_run();
     for (int p = 0; p < PORTS; p++) begin
       mode[p] = MODE_OFF;
@@ -993,7 +1062,7 @@ module axc_array_tb;
     int rise;
     int offsets [6] = '{2, 5, 9, 14, 20, 28};
     int lengths [6] = '{2, 2, 3, 2, 2, 20};
-    max_cycles = 9000;
+    max_cycles = 16000;
     start_of_run();
     for (int p = 0; p < PORTS; p++) line_phase[p] = 0;
     restart(12'hFFF);
@@ -1041,6 +1110,38 @@ module axc_array_tb;
       $display("core_reset: read right after the reset: status %0d data %h", status, value);
     end
     ticks(60);
+
+    // every tile, because each tile has its own node and core
+    for (int tile = 0; tile < PORTS; tile++) begin
+      int status;
+      logic [15:0] value;
+
+      // ready falls while the node waits for the acknowledge
+      ring_read(tile, ADDR_ERR_CONFIG);
+      read_into_reset(tile, ADDR_CTL_SLOT, tile % 2, rise, status, value);
+      $display("core_reset: ready falls %0d ring cycles after tile %0d sampled it for a read: status %0d data %h",
+               tile % 2, tile, status, value);
+      if (status != 1)
+        fail($sformatf("core_reset: tile %0d answered status %0d with data %h, expected status 1 because ready fell before the core could serve the request",
+                       tile, status, value));
+      while (cyc < rise + 60) tick();
+
+      // ready after the local reset ends
+      for (int i = 0; i < 2; i++) begin
+        int lead = i == 0 ? READY_CYCLES - 3 + tile % 2 : READY_CYCLES + 7;
+        if (i == 1) ring_read(tile, ADDR_CTL_SLOT);
+        read_after_reset(tile, ADDR_ERR_CONFIG, lead, rise, status, value);
+        $display("core_reset: local reset ended %0d clk cycles before tile %0d sampled ready: status %0d data %h",
+                 lead, tile, status, value);
+        if (lead < READY_CYCLES && status != 1)
+          fail($sformatf("core_reset: tile %0d answered status %0d although ready was low when the node sampled it",
+                         tile, status));
+        if (lead >= READY_CYCLES && status != 0)
+          fail($sformatf("core_reset: tile %0d answered status %0d although ready was high when the node sampled it",
+                         tile, status));
+        while (cyc < rise + 60) tick();
+      end
+    end
     ring_read(4, ADDR_ERR_CONFIG);
     ring_read(9, coef_address(2, 2, 0));
     stop_traffic();
@@ -1119,7 +1220,7 @@ module axc_array_tb;
   task automatic run_ring();
     logic [11:0] all = 12'hFFF;
     int rise;
-    max_cycles = 24000;
+    max_cycles = 32000;
     start_of_run();
 
     // lag count, checked before decision mismatches count
@@ -1216,6 +1317,20 @@ module axc_array_tb;
     drain();
     for (int q = 0; q < 4; q++) ring_read(1, q);
     ring_read(1, ADDR_ERR_CONFIG);
+
+    // windows of 2048, 4096 and 8192 symbols
+    for (int t = 5; t < 8; t++) ring_write(t, ADDR_ERR_CONFIG, 16'h7FF8 | t);
+    for (int segment = 0; segment < 4; segment++) begin
+      traffic(12'h0E0, MODE_FULL, SRC_REAL, 2060);
+      drain();
+      for (int q = 0; q < 4; q++) ring_read(5, q);
+      if (segment % 2 == 1) for (int q = 0; q < 4; q++) ring_read(6, q);
+    end
+    for (int q = 0; q < 4; q++) ring_read(7, q);
+    for (int t = 5; t < 8; t++) ring_read(t, ADDR_ERR_CONFIG);
+    for (int w = 5; w < 8; w++)
+      if (windows_done[w] == 0) fail($sformatf("no window of code %0d completed", w));
+    $display("ring: windows completed with codes 5 to 7: %0d %0d %0d", windows_done[5], windows_done[6], windows_done[7]);
   endtask
 
   task automatic run_transport();
@@ -1297,7 +1412,7 @@ module axc_array_tb;
   task automatic run_vectors();
     string names [3] = '{"tests/cases/model_line.vec", "tests/cases/model_extremes.vec", "tests/cases/model_truncation.vec"};
     max_cycles = 4800;
-    if (LAGS != 3) fail($sformatf("vector files are for PRED_LAGS 3, the bench has %0d", LAGS));
+    if (LAGS != 2) fail($sformatf("vector files are for PRED_LAGS 2, the bench has %0d", LAGS));
     for (int i = 0; i < VEC_MAX; i++) begin
       vec_line[i] = {1'b1, 127'h0};
       vec_extremes[i] = {1'b1, 127'h0};
@@ -1354,8 +1469,8 @@ module axc_array_tb;
         #1.37;
         forever begin
           ring_clk = 1;
-          #2.5 ring_clk = 0;
-          #2.5;
+          #(RING_PERIOD / 2.0) ring_clk = 0;
+          #(RING_PERIOD / 2.0);
         end
       end
       clk_loop();

@@ -54,7 +54,7 @@ module axc_reset_x_tb;
 
     // control outputs only: host_out is the host interface's data and has no reset
     task check_outputs;
-        input [127:0] when;
+        input [255:0] when;
         begin
             if (^dec_valid === 1'bx) begin
                 $display("unknown dec_valid %b %0s", dec_valid, when);
@@ -88,11 +88,19 @@ module axc_reset_x_tb;
         ring_rst_n = 1'b1;
         repeat (60) @(posedge clk);
         check_outputs("after reset");
+        @(negedge clk);
         trn_restart = 12'hfff;
-        @(posedge clk);
+        @(negedge clk);
         trn_restart = 12'h000;
         repeat (40) @(posedge clk);
         check_outputs("after training start");
+        @(negedge clk);
+        smp_data = {48{12'h030}};
+        smp_valid = 12'hfff;
+        repeat (20) @(negedge clk);
+        smp_valid = 12'h000;
+        repeat (10) @(posedge clk);
+        check_outputs("after the first symbols");
         if (errors == 0)
             $display("RESET-X PASS");
         else
