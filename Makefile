@@ -156,12 +156,14 @@ ci-early:
 	signoff run signoff/axc_array.toml --early $(ARRAY_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_array_early
 
 # the test command: function on both levels, the tile through global placement with its
-# checks, views from that placement for the top's synthesis, and early sign-off of both
+# checks (floorplan, scan shift, threshold share), views from that placement for the top's
+# synthesis, and early sign-off of both
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory ci-function
 	$(MAKE) --no-print-directory check-reset-x test-check-reset-x
 	$(MAKE) --no-print-directory ci-tile test-check-floorplan
+	$(MAKE) --no-print-directory check-scan-shift check-vt-share test-check-scan-shift test-check-vt-share CHECK_STAGE=3_3_place_gp
 	$(MAKE) --no-print-directory tile-abstract ABSTRACT_STAGE=3_3_place_gp
 	$(MAKE) --no-print-directory synth-array
 	$(MAKE) --no-print-directory ci-early
@@ -172,3 +174,4 @@ clean-tile:
 
 -include flow/axc_array/array.mk
 -include flow/axc_tile/backend.mk
+-include flow/common/checks.mk

@@ -81,8 +81,8 @@ Findings on the plan
      - high
      - S1 hands S2 at most six rows and S2 hands S3 four. The split is derived
        again from placed timing at the chosen order.
-     - placed slow-corner timing of the tile, with the worst loop paths, in
-       the run records
+     - placed slow-corner timing of the tile at three and at two lags, with
+       the worst loop paths (run records t02 and t03)
    * - R7
      - The first outline of 62 um by 87 um at 58% holds 3,128 um2, which
        leaves less than the smallest allowed cell for most of the 26,000 cells.
@@ -90,7 +90,7 @@ Findings on the plan
      - The outline is computed by the floorplan script from the counted cell
        area after scan.
      - the trial netlist's cell count and the floorplan script's utilization
-       figure, in the run records
+       figure (run records t01 and t03: 57.83% at 65.232 um by 92.880 um)
    * - R8
      - ``ring_clk`` entering at the west must reach the last tile about
        845 um away, which takes the top's share of insertion over 250 ps and
@@ -138,7 +138,7 @@ Later cases
        the next reply. The west port's rule is stated in the interface
        description.
      - the ``ring`` run (a second request before the reply is dropped and
-       flagged)
+       flagged, and the next reply carries ``overrun``)
    * - S2
      - ``rst_n`` may be low for two ``clk`` edges, about 2 ns, while the node
        samples the core's state every 5 ns, so a short core reset can pass
@@ -151,5 +151,8 @@ Later cases
        armed, and is armed only after it has seen the request low. The node
        answers not-ready when ``ready`` is low at arrival or falls while it
        waits.
-     - the ``core_reset`` run (two-cycle resets at several offsets inside a
-       read)
+     - the ``core_reset`` run: two-cycle resets at several offsets inside a
+       read; on every tile a reset that falls while the node waits for the
+       acknowledge (status 1 required), and reads timed 13 or 14 cycles and
+       23 cycles after the local reset ends (status 1, then status 0 with the
+       exact value)

@@ -437,6 +437,14 @@ request, acknowledge and ready synchronizers, the node's address, write flag
 and write data, and the core's holding register) are bounded to 1000 ps with
 the clock latency ignored, also with no hold check.
 
+Cells and threshold voltages
+----------------------------
+
+LVT is the first threshold flavour of the flow, so flops and clock buffers are
+LVT. RVT serves logic off the critical paths, and SLVT only paths that repair
+cannot close otherwise. SLVT cells must be at most 32% of the standard cells
+of each level, counted without taps, fill and decap.
+
 Scan
 ----
 

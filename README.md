@@ -13,8 +13,8 @@ with the ring master, twelve sequencers and the control bus.
 
 The design is not signed off. The trial netlist is placed at both levels; the
 clock trees, routing, GDS and a whole sign-off run are still to come. The
-figures below come from the runs named in the table, made on the RTL of
-commit `HEAD` at the time this file was last changed.
+figures below come from the runs named in the table (records in `runs/`), made
+on the RTL of commit 0a67672, and from the CI checks of the same commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
