@@ -630,6 +630,7 @@ module axc_array_tb;
   bit expect_overrun = 0;
   bit ring_unchecked = 0;
   int max_ring_latency = 0;
+  int reply_bound = 600;
   int alt_window [PORTS];
 
   task automatic ring_monitor();
@@ -717,7 +718,7 @@ module axc_array_tb;
     while (reply_q.size() == 0 && ring_epoch == epoch) begin
       @(posedge ring_clk);
       waited++;
-      if (waited > 600)
+      if (waited > reply_bound)
         fail($sformatf("ring: no reply from tile %0d address %02h after %0d ring cycles", hops, addr8, waited));
     end
     if (ring_epoch != epoch) return;
@@ -1149,6 +1150,46 @@ module axc_array_tb;
     ring_read(9, ADDR_CTL_SLOT);
   endtask
 
+  // ring_rst_n falls while the node of the tile holds its request high, and
+  // the next request enters in the first ring cycle after the reset. A node
+  // that kept its handshake state would miss that request, and the reply it
+  // still sends for the cut access would be taken for the new one.
+  task automatic cut_handshake(input int tile);
+    bit write = tile % 2;
+    int address = write ? 8'h40 : ADDR_CTL_SLOT;
+    @(posedge ring_clk);
+    #1;
+    fork
+      begin
+        bit got;
+        int status;
+        logic [15:0] value;
+        ring_access(tile, write, address, 16'hA5C0 | tile, 1, got, status, value);
+        if (got)
+          fail($sformatf("ring_reset: tile %0d answered an access cut by the ring reset with status %0d", tile, status));
+      end
+      begin
+        bit got;
+        int status;
+        logic [15:0] value;
+        int start;
+
+        // request raised at the end of cycle 3 + tile after the header
+        ring_wait(4 + tile);
+        ring_reset_pulse(2);
+        start = ring_cycle;
+        reply_bound = 20 + 2 * tile + int'($ceil(8 * period / RING_PERIOD));
+        ring_access(tile, 0, ADDR_ERR_CONFIG, 0, 1, got, status, value);
+        reply_bound = 600;
+        if (!got || status != 0)
+          fail($sformatf("ring_reset: tile %0d answered the request after a ring reset that cut its handshake with status %0d",
+                         tile, status));
+        $display("ring_reset: handshake of tile %0d cut, next request answered after %0d ring cycles with %h",
+                 tile, ring_cycle - start, value);
+      end
+    join
+  endtask
+
   task automatic run_ring_reset();
     int offsets [6] = '{3, 7, 12, 18, 25, 35};
     max_cycles = 9000;
@@ -1193,6 +1234,12 @@ module axc_array_tb;
         end
       join
       ring_read((tile + 3) % PORTS, coef_address(0, 0, 0));
+      ticks(20);
+    end
+
+    // every tile, because each tile has its own node
+    for (int tile = 0; tile < PORTS; tile++) begin
+      cut_handshake(tile);
       ticks(20);
     end
 
