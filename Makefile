@@ -69,7 +69,7 @@ tile-picture:
 .PHONY: tile-abstract
 tile-abstract:
 	mkdir -p $(TILE_ABSTRACT)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 		cd $(TILE_WORK) && env AXC_ROOT=$(ROOT) RESULTS=$(TILE_RESULTS) AXC_CORNER=$$corner \
 			ABSTRACT=$(TILE_ABSTRACT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 			$(OPENROAD) -threads $(NUM_CORES) -no_init -exit $(ROOT)/flow/common/abstract.tcl \

@@ -10,7 +10,7 @@ gds = "build/axc_array/results/asap7/axc_array/base/6_final.gds"
 name = "axc_tile"
 lef = "build/abstract/axc_tile/axc_tile.lef"
 gds = "build/axc_tile/results/asap7/axc_tile/base/6_final.gds"
-lib = { slow = "build/abstract/axc_tile/axc_tile_slow.lib", fast = "build/abstract/axc_tile/axc_tile_fast.lib" }
+lib = { slow = "build/abstract/axc_tile/axc_tile_slow.lib", typical = "build/abstract/axc_tile/axc_tile_typical.lib", fast = "build/abstract/axc_tile/axc_tile_fast.lib" }
 
 # budgets the locked list leaves to the project: scan ports, and every port in shift,
 # where the SDC keeps the functional figures at the 10 ns period

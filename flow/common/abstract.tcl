@@ -12,8 +12,30 @@ while {[gets $source line] >= 0} {
 close $source
 close $views
 
-load_tile $::env(RESULTS)/$stage.odb $views_sdc $corner
-estimate_parasitics -placement
+# one corner; the typical libraries differ from the slow ones only in their tag
+set libs [tile_libs [expr {$corner eq "fast" ? "fast" : "slow"}]]
+if {$corner eq "typical"} { set libs [string map {_SS_ _TT_} $libs] }
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $vts {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach file $libs { read_liberty $file }
+read_db $::env(RESULTS)/$stage.odb
+source $platform/setRC.tcl
+
+# extracted parasitics once routed, estimated before
+set spef $::env(RESULTS)/$stage.spef
+proc annotate {} {
+  global spef
+  if {[file exists $spef]} { read_spef $spef } else { estimate_parasitics -placement }
+}
+
+# after the tree the sdc measures the port budgets' reference on the parasitics, and the
+# loads that it sets are timed wrongly until the parasitics are read again
+set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
+annotate
+read_sdc $views_sdc
+annotate
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name axc_tile_$corner -cell_name axc_tile $::env(ABSTRACT)/axc_tile_$corner.lib
