@@ -437,6 +437,59 @@ request, acknowledge and ready synchronizers, the node's address, write flag
 and write data, and the core's holding register) are bounded to 1000 ps with
 the clock latency ignored, also with no hold check.
 
+Floorplan
+---------
+
+The tile's core is its cell area after the scan swap divided by 0.58, with a
+height 1.4 times its width. The floorplan script counts the synthesized cells
+with every flop taken as ``SDFHx1``, and snaps the width to 0.432 um (eight
+sites, nine M5 tracks) and the height to 2.16 um (eight rows, 45 M4 tracks).
+At two lags the cell area is 3,503.7 um2, which gives a core of 65.232 um by
+92.880 um (57.83% utilization, 1.424:1) and a die of 66.960 um by 95.040 um
+with margins of 0.864 um and 1.08 um.
+
+Samples, clocks, resets and ``scan_en`` enter at the south edge on M5, with the
+clocks at the middle, and decisions leave at the north edge on M5. S0 therefore
+sits along the south edge and S4 along the north edge. The chained buses use
+M4 and M6 on the west and east edges, each east pin on the track and layer of
+its west partner. The host bus takes the northern sixth of both edges, clear
+of the decision loop in the centre, and the control bus, ring and scan pins lie
+below it. Signals route on M2 to M6 (M1 carries only cell pins and rails). The
+grid has M1 and M2 rails, M5 straps of 0.120 um and M6 straps of 0.288 um, both
+in pairs at a 5.4 um pitch, and the tile's supply pins are its M6 straps.
+
+The array is one row of twelve tiles at the same y and orientation. Tile
+corners lie on 0.432 um in x and 0.192 um in y, so every tile pin falls on the
+array's tracks. The pitch is the tile width plus at least 8 um, rounded up to
+0.432 um, which gives 75.168 um and channels of 8.208 um at two lags. A west
+region of 35 um holds the ring master and the control-bus source, a south strip
+of 12 um the clock trunks, the training-event wires and each port's sequencer
+under its tile, and strips of 6.5 um east and 4 um north the rest of the pins.
+The die is 936.144 um by 111.240 um. The channels carry no rows, so the
+chained wires cross them without supply shapes on M1 to M6. Signals route up
+to M7. The array's grid adds M7 straps of 0.544 um at 10.8 um over tiles and
+channels, joined to the tiles' M6 pins, and M8 and M9 straps of 1.6 um above.
+
+Clock trees
+-----------
+
+``clk`` and ``ring_clk`` both enter the array at the south centre, beside each
+other, because ``ring_clk`` from the west end would need about 300 ps to reach
+the last tile. Each has a balanced trunk in the south strip to the middle of
+each tile's south edge and to the top region. Inside the tile each clock has
+its own tree from its pin. The limits are an insertion of at most 350 ps from
+the tile pin and 595 ps from the array root, and a skew of at most 80 ps in a
+tile and 100 ps across the array. The budget is 300 ps inside the tile and
+250 ps in the top, which leaves 45 ps.
+
+Power and IR drop
+-----------------
+
+Static drop is at most 3% per rail in all, shared as 0.8% inside the tile and
+2.2% in the array from the bumps to the tile pins. Each rail is fed from bumps
+every 50 um in each direction, and each bump feeds the M9 straps at points
+spread under its 16 um pad.
+
 Cells and threshold voltages
 ----------------------------
 
