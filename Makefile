@@ -175,3 +175,4 @@ clean-tile:
 -include flow/axc_array/array.mk
 -include flow/axc_tile/backend.mk
 -include flow/common/checks.mk
+-include flow/common/signoff_checks.mk
