@@ -13,4 +13,5 @@ t01    tile    synthesis         not timed     -        -         -          -  
 t02    tile    detailed place    -49.2         -9,259   -0.3      0          -     8,518 (L=3)
 t03    tile    detailed place    -32.1         -328.9   -0.3      0          -     6,059
 a01    array   detailed place    -64.6         -64.6    +35.6     -          -     104,134
+t04    tile    global route      -43.4         -13,588  +7.3      0          -     6,059
 ====== ======= ================= ============= ======== ========= ========== ===== ================

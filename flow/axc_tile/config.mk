@@ -51,3 +51,14 @@ export POST_DETAIL_PLACE_TCL  = $(AXC_ROOT)/flow/axc_tile/connect_supplies.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(AXC_ROOT)/flow/axc_tile/cts.tcl
+export POST_CTS_TCL           = $(AXC_ROOT)/flow/axc_tile/post_cts.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+
+# global route
+# no second repair on global-route parasitics: on the 523 endpoints that they fail it stalled at
+# -25 ps after ten minutes, as the misses come from the clock tree and the control fanout
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# finish
+export POST_FINAL_REPORT_TCL  = $(AXC_ROOT)/flow/axc_tile/final_report.tcl
