@@ -9,7 +9,7 @@ otherwise. Areas are the core of the tile and the die of the array.
 ====== ======= ================= ============= ======== ========= ========== ===== ================
 run    level   stage reached     setup WNS     TNS      hold WNS  overflow   DRC   area (um2)
 ====== ======= ================= ============= ======== ========= ========== ===== ================
-t01    tile    synthesis         not timed     -        -         -          -     3,328 cells
+t01    tile    synthesis         not timed     -        -         -          -     3,328 cell area
 t02    tile    detailed place    -49.2         -9,259   -0.3      0          -     8,518 (L=3)
 t03    tile    detailed place    -32.1         -328.9   -0.3      0          -     6,059
 a01    array   detailed place    -64.6         -64.6    +35.6     -          -     104,134
