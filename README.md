@@ -50,6 +50,9 @@ Verilator, Icarus Verilog and KLayout. The test command is `make ci`, which
 - the tile through global placement with its checks (unconstrained
   endpoints, constraints that match nothing, unconnected supplies) and the
   floorplan check, which must also refuse two bad cases;
+- a gate-level shift through all nine scan chains of the placed tile and the
+  SLVT share, each also shown refusing a bad case (a cut chain, a tile with
+  half its cells swapped to SLVT);
 - the tile's views from that placement, the array's synthesis, and
   `signoff run --early` on both levels.
 
@@ -60,6 +63,7 @@ Verilator, Icarus Verilog and KLayout. The test command is `make ci`, which
 | `make tile-place tile-report` | placed tile, timing and congestion reports, picture |
 | `make tile-abstract` | tile LEF and Liberty (slow, fast), one session a corner |
 | `make place-array` | placed array from the tile's views |
+| `make tile-final` | routed tile and its GDS (clock tree, repair, routing) |
 | `make ci` | the CI checks above |
 
 ## Contents
