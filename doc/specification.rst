@@ -498,6 +498,15 @@ LVT. RVT serves logic off the critical paths, and SLVT only paths that repair
 cannot close otherwise. SLVT cells must be at most 32% of the standard cells
 of each level, counted without taps, fill and decap.
 
+Hand-off views
+--------------
+
+The tile is handed to integration as its abstract (LEF) and Liberty views at
+the SS, TT and FF corners, each written in an OpenROAD session of its own from
+an SDC without a driving cell. Every boundary path of a view (input to
+register setup and hold, register to output) must lie within 10 ps of the same
+path timed on the extracted tile at that corner.
+
 Scan
 ----
 

@@ -1,0 +1,225 @@
+set ::clock_tree_procs_only 1
+source [file join [file dirname [info script]] check_clock_tree.tcl]
+set limit 10.0
+
+foreach name {VIEWS_DIR VIEWS_CORNER VIEWS_DB VIEWS_OUT} {
+  if {![info exists ::env($name)]} {
+    puts "FAIL inputs: $name is not set"
+    exit 1
+  }
+}
+set corner $::env(VIEWS_CORNER)
+set view $::env(VIEWS_DIR)/axc_tile_$corner.lib
+set wrapper $::env(VIEWS_OUT)/axc_tile_view.v
+set view_timing $::env(VIEWS_OUT)/view_timing_$corner.txt
+
+# the same constraints on the extracted tile and on the view: clocks at the tile pins with no
+# source latency, the project's drivers and loads, and no derate or uncertainty, as the views
+# are written without them; the resets are left out, as the specification bounds them only by
+# a maximum delay with no hold check
+proc constrain {propagated} {
+  create_clock -name clk -period 1000 [get_ports clk]
+  create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+  if {$propagated} { set_propagated_clock [all_clocks] }
+  set_false_path -from [get_clocks clk] -to [get_clocks ring_clk]
+  set_false_path -from [get_clocks ring_clk] -to [get_clocks clk]
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk ring_clk rst_n ring_rst_n}} { lappend inputs $port }
+  }
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+  set_load 5 [all_outputs]
+  group_path -name through -from $inputs -to [all_outputs]
+  return $inputs
+}
+
+proc record {key path} {
+  upvar timing timing
+  dict set timing $key [get_property $path slack]
+}
+
+proc endpoint_name {path} {
+  return [get_full_name [get_property $path endpoint]]
+}
+
+# slack of every boundary path, in ps: registers to outputs, inputs to registers, inputs to outputs
+proc boundary_timing {propagated} {
+  set inputs [constrain $propagated]
+  set outputs [lmap port [all_outputs] { get_full_name $port }]
+  set timing {}
+
+  # registers to outputs, before any input has an arrival
+  foreach clock {clk ring_clk} {
+    set_output_delay 0 -clock $clock -add_delay [all_outputs]
+  }
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach path [find_timing_paths -to $port -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+      record "output $name [get_name [get_property $path endpoint_clock]]" $path
+    }
+  }
+
+  # inputs to registers and to outputs
+  foreach clock {clk ring_clk} {
+    set_input_delay 0 -clock $clock -add_delay $inputs
+  }
+  foreach port $inputs {
+    set name [get_full_name $port]
+    foreach {side kind} {max setup min hold} {
+      set through 0
+      foreach path [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+        if {[endpoint_name $path] in $outputs} {
+          set through 1
+        } else {
+          record "$kind $name [get_name [get_property $path endpoint_clock]]" $path
+        }
+      }
+      # a view has no minimum delay from input to output
+      if {$through && $kind eq "setup"} {
+        foreach path [find_timing_paths -from $port -to [all_outputs] -path_delay max \
+          -group_path_count 100000 -endpoint_path_count 1] {
+          record "through $name [endpoint_name $path]" $path
+        }
+      }
+    }
+  }
+  return $timing
+}
+
+# the view inside a wrapper with the tile's ports, in an OpenSTA session of its own, as
+# OpenROAD links no netlist without a technology
+if {[info exists ::env(VIEWS_SIDE)]} {
+  foreach file [corner_libs $corner] { read_liberty $file }
+  read_liberty $view
+  read_verilog $wrapper
+  link_design axc_tile_view
+  set timing [boundary_timing 1]
+  set file [open $view_timing w]
+  dict for {key slack} $timing { puts $file [list $key $slack] }
+  close $file
+  exit 0
+}
+
+foreach file [list $view $::env(VIEWS_DB)] {
+  if {![file exists $file]} {
+    puts "FAIL inputs: no file $file"
+    exit 1
+  }
+}
+file mkdir $::env(VIEWS_OUT)
+
+# the extracted tile
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $vts {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach file [corner_libs $corner] { read_liberty $file }
+read_db $::env(VIEWS_DB)
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  puts "FAIL inputs: $::env(VIEWS_DB) holds no design"
+  exit 1
+}
+source $platform/setRC.tcl
+set spef [expr {[info exists ::env(VIEWS_SPEF)] ? $::env(VIEWS_SPEF) : "[file rootname $::env(VIEWS_DB)].spef"}]
+if {[file exists $spef]} {
+  read_spef $spef
+  puts "views: tile [file tail $::env(VIEWS_DB)] at $corner with [file tail $spef]"
+} else {
+  estimate_parasitics -placement
+  fail "inputs: no SPEF $spef, the tile is timed on estimated parasitics"
+}
+
+# wrapper with the tile's ports
+set buses {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set direction [string tolower [$bterm getIoType]]
+  if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
+    set high [expr {[dict exists $buses $base] ? max($bit, [lindex [dict get $buses $base] 1]) : $bit}]
+    dict set buses $base [list $direction $high]
+  } else {
+    dict set buses $name [list $direction ""]
+  }
+}
+set file [open $wrapper w]
+puts $file "module axc_tile_view ([join [dict keys $buses] {, }]);"
+dict for {name port} $buses {
+  lassign $port direction high
+  puts $file "  $direction [expr {$high eq "" ? "" : "\[$high:0\] "}]$name;"
+}
+set connections {}
+foreach name [dict keys $buses] { lappend connections ".$name\($name\)" }
+puts $file "  axc_tile u_tile ([join $connections {, }]);"
+puts $file "endmodule"
+close $file
+
+set tile_timing [boundary_timing 1]
+set file [open $::env(VIEWS_OUT)/tile_timing_$corner.txt w]
+dict for {key slack} $tile_timing { puts $file [list $key $slack] }
+close $file
+file delete $view_timing
+set sta [expr {[info exists ::env(STA)] ? $::env(STA) : "sta"}]
+if {[catch {exec env VIEWS_SIDE=view $sta -no_init -exit [info script] 2>@1} log]
+    || ![file exists $view_timing]} {
+  puts $log
+  puts "FAIL inputs: the view $view could not be timed"
+  exit 1
+}
+set view_timing_values {}
+set file [open $view_timing]
+while {[gets $file line] >= 0} {
+  dict set view_timing_values {*}$line
+}
+close $file
+if {[dict size $view_timing_values] == 0 || [dict size $tile_timing] == 0} {
+  puts "FAIL inputs: no boundary path in the tile or the view"
+  exit 1
+}
+
+# the view against the tile, path by path; a slack difference is the error of the arc
+set worst {}
+set compared 0
+set errors [open $::env(VIEWS_OUT)/errors_$corner.txt w]
+foreach key [lsort -unique [concat [dict keys $tile_timing] [dict keys $view_timing_values]]] {
+  if {![dict exists $view_timing_values $key]} {
+    fail "arc $corner $key: timed on the tile, missing from the view"
+    continue
+  }
+  if {![dict exists $tile_timing $key]} {
+    fail "arc $corner $key: in the view, no such path on the tile"
+    continue
+  }
+  set tile [dict get $tile_timing $key]
+  set model [dict get $view_timing_values $key]
+  if {![string is double -strict $tile] || ![string is double -strict $model]} {
+    fail "arc $corner $key: slack $tile on the tile and $model in the view"
+    continue
+  }
+  incr compared
+  set kind [lindex $key 0]
+  set error [expr {$tile - $model}]
+  puts $errors [format "%s %.3f" [join $key :] $error]
+  if {![dict exists $worst $kind] || abs($error) > abs([lindex [dict get $worst $kind] 0])} {
+    dict set worst $kind [list $error [lindex $key 1] [lindex $key 2]]
+  }
+  if {abs($error) > $limit} {
+    fail [format "arc %s %s: view %.1f ps %s than the tile" $corner $key [expr {abs($error)}] \
+      [expr {$error > 0 ? "more pessimistic" : "more optimistic"}]]
+  }
+}
+close $errors
+foreach kind {setup hold output through} {
+  if {[dict exists $worst $kind]} {
+    lassign [dict get $worst $kind] error port other
+    puts [format "views %s %s: worst error %.1f ps at %s %s" $corner $kind $error $port $other]
+  } else {
+    puts "views $corner $kind: no such path"
+  }
+}
+if {[info exists ::failures]} {
+  puts "VIEWS FAIL: $::failures arcs or inputs of [file tail $view], $compared compared"
+  exit 1
+}
+puts "VIEWS PASS: $compared arcs of [file tail $view] within $limit ps of the tile"

@@ -30,12 +30,12 @@ on the RTL of commit 0a67672, and from the CI checks of the same commit.
 | chained pins | east pin on its west partner's track and layer | held by the floorplan check | CI |
 | array row, channels | one row, at most 10 um | one row, 8.208 um (die 936.144 x 111.240 um) | a01 |
 | array signal layers | to M7 | M7 set as top layer | a01 |
-| clock insertion, skew | 350 ps tile, 595 ps array; 80 and 100 ps | tile clk 215 ps, skew 19 ps at SS; array trunks not built (open) | t04 |
+| clock insertion, skew | 350 ps tile, 595 ps array; 80 and 100 ps | tile clk at most 184 ps, skew 19 ps at SS; array trunks not built (open) | c01 |
 | SLVT share | at most 32% | 11.0% of the tile's cells after the tree | t04 |
 | static IR drop | 0.8% tile, 2.2% array | not run yet (open) | - |
 | latency | at most 5 cycles | 5 cycles | bench |
 | throughput | one symbol a cycle a port | 1000 symbols per 1,000 cycles | bench |
-| Liberty views | within 10 ps of the extracted tile at SS, TT, FF | not run yet (open) | - |
+| Liberty views | within 10 ps of the extracted tile at SS, TT, FF | tree-stage views off by up to 30.7 ps on outputs at SS (open) | c01 |
 
 ## Using it
 
