@@ -21,6 +21,11 @@ fast     clk      2327       102.0    114.5    108.2    12.5
 fast     ring_clk 91         50.3     61.1     54.2     10.8
 ======== ======== ========== ======== ======== ======== ======
 
+These figures lie about 30 ps below those printed by the post-tree hook of
+run t04 (195.5 to 214.5 ps for ``clk`` at slow). The two sessions estimate the
+clock wires differently; the difference was not traced further, and both lie
+under the 350 ps limit.
+
 The view check failed. Setup and hold arcs of the views lie within 7 ps of
 the tile, but every register-to-output arc is more pessimistic in the view, by
 up to 30.7 ps at SS (``ctl_out[92]``), 20.6 ps at TT and 14.5 ps at FF, and
