@@ -2,9 +2,8 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. Slacks are
-at the slow corner for setup and the fast corner for hold (the array's hold
-at the slow corner), in ps, before the clock tree unless the stage says
-otherwise. Areas are the core of the tile and the die of the array.
+at the slow corner for setup and the fast corner for hold (run a01's hold at
+the slow corner), in ps, with ideal clocks before the clock tree. Areas are the core of the tile and the die of the array.
 
 ====== ======= ================= ============= ======== ========= ========== ===== ================
 run    level   stage reached     setup WNS     TNS      hold WNS  overflow   DRC   area (um2)
@@ -14,4 +13,5 @@ t02    tile    detailed place    -49.2         -9,259   -0.3      0          -  
 t03    tile    detailed place    -32.1         -328.9   -0.3      0          -     6,059
 a01    array   detailed place    -64.6         -64.6    +35.6     -          -     104,134
 t04    tile    global route      -43.4         -13,588  +7.3      0          -     6,059
+a02    array   global route      -45.8         -45.8    +10.2     0          -     104,134
 ====== ======= ================= ============= ======== ========= ========== ===== ================

@@ -7,7 +7,9 @@ ARRAY_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 TILE_VIEWS ?= $(if $(TILE_ABSTRACT),$(TILE_ABSTRACT),$(abspath $(BUILD))/abstract/axc_tile)
 TILE_LEF ?= $(TILE_VIEWS)/axc_tile.lef
 TILE_LIB_SLOW ?= $(TILE_VIEWS)/axc_tile_slow.lib
+TILE_LIB_TYPICAL ?= $(TILE_VIEWS)/axc_tile_typical.lib
 TILE_LIB_FAST ?= $(TILE_VIEWS)/axc_tile_fast.lib
+TILE_GDS ?= $(abspath $(BUILD))/axc_tile/results/asap7/axc_tile/base/6_final.gds
 
 ARRAY_WORK := $(abspath $(BUILD))/axc_array
 ARRAY_RESULTS := $(ARRAY_WORK)/results/asap7/axc_array/base
@@ -25,13 +27,15 @@ ARRAY_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(ARRAY_DONT_USE)" \
 	TILE_LEF=$(abspath $(TILE_LEF)) \
 	TILE_LIB_SLOW=$(abspath $(TILE_LIB_SLOW)) \
-	TILE_LIB_FAST=$(abspath $(TILE_LIB_FAST))
+	TILE_LIB_TYPICAL=$(abspath $(TILE_LIB_TYPICAL)) \
+	TILE_LIB_FAST=$(abspath $(TILE_LIB_FAST)) \
+	TILE_GDS=$(abspath $(TILE_GDS))
 
 ARRAY_SESSION = cd $(ARRAY_WORK) && env AXC_ROOT=$(ARRAY_ROOT) RESULTS=$(ARRAY_RESULTS) OUT=$(ARRAY_OUT) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TILE_LEF=$(abspath $(TILE_LEF)) \
 	TILE_LIB_SLOW=$(abspath $(TILE_LIB_SLOW)) TILE_LIB_FAST=$(abspath $(TILE_LIB_FAST))
 
-.PHONY: synth-array floorplan-array place-array report-array clean-array
+.PHONY: synth-array floorplan-array place-array report-array cts-array route-array final-array clean-array
 
 $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST):
 	@echo "$@ is missing: write the tile's views first (make tile-abstract)" >&2; exit 1
@@ -55,6 +59,23 @@ report-array:
 	done
 	$(ARRAY_SESSION) openroad -no_init -exit $(ARRAY_ROOT)/flow/axc_array/placed_boxes.tcl > $(ARRAY_OUT)/placed_boxes.log 2>&1
 	$(ARRAY_SESSION) $(ARRAY_PYTHON) $(ARRAY_ROOT)/flow/axc_array/place_image.py
+
+# trunks, the top's tree and repair at both corners
+cts-array: place-array
+	$(ARRAY_FLOW) cts
+
+route-array: cts-array
+	$(ARRAY_FLOW) route
+
+# fill, extraction and the final report; the merge takes the tile as a macro, so the
+# array's GDS waits for the tile's
+final-array: route-array
+	$(ARRAY_FLOW) $(ARRAY_WORK)/logs/asap7/axc_array/base/6_report.log
+	$(ARRAY_SESSION) BOXES_STAGE=6_final openroad -no_init -exit $(ARRAY_ROOT)/flow/axc_array/placed_boxes.tcl \
+		> $(ARRAY_OUT)/routed_boxes.log 2>&1
+	$(ARRAY_SESSION) BOXES_STAGE=6_final IMAGE=$(ARRAY_OUT)/axc_array_routed.png $(ARRAY_PYTHON) $(ARRAY_ROOT)/flow/axc_array/place_image.py
+	@test -f $(TILE_GDS) || { echo "$(TILE_GDS) is missing: the array's GDS waits for the tile's (make tile-final)" >&2; exit 1; }
+	$(ARRAY_FLOW) finish
 
 clean-array:
 	rm -rf $(ARRAY_WORK)

@@ -12,13 +12,16 @@ ifeq ($(strip $(TILE_LEF)),)
 endif
 export TILE_LEF
 export TILE_LIB_SLOW
+export TILE_LIB_TYPICAL
 export TILE_LIB_FAST
 export ADDITIONAL_LEFS   = $(TILE_LEF)
 export ADDITIONAL_LIBS   = $(TILE_LIB_SLOW)
+export ADDITIONAL_GDS    = $(TILE_GDS)
 
 # synthesis of the top alone; the tile stays a black box from its Liberty
 export VERILOG_FILES     = $(addprefix $(AXC_ROOT)/rtl/,axc_array.v axc_ring_master.v axc_sequencer.v axc_reset_sync.v)
 export SDC_FILE          = $(AXC_ROOT)/constraints/axc_array_flow.sdc
+export AXC_FLOW_SDC      = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CORNER            = WC
 export ASAP7_USE_VT      = LVT RVT SLVT
@@ -48,6 +51,7 @@ export PRE_FLOORPLAN_TCL = $(ARRAY_FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL     = $(ARRAY_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(ARRAY_FLOW_DIR)/macros.tcl
 export PDN_TCL           = $(ARRAY_FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(ARRAY_FLOW_DIR)/scan_swap.tcl
 # a halo of more than half the channel leaves no rows between tiles
 export MACRO_ROWS_HALO_X = 4.32
 export MACRO_ROWS_HALO_Y = 1.08
@@ -62,5 +66,15 @@ export MAX_ROUTING_LAYER     = M7
 # placement
 export PLACE_DENSITY     = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(ARRAY_FLOW_DIR)/fences.tcl
+export POST_GLOBAL_PLACE_TCL = $(ARRAY_FLOW_DIR)/scan_stitch.tcl
 # the placement optimizer after legalization moves cells out of their fences (DPL-0008)
 export ENABLE_DPO        = 0
+
+# clock tree: own trunks in the south strip, the tree builder only for the top's flops
+export PRE_CTS_TCL       = $(ARRAY_FLOW_DIR)/clock_trunks.tcl
+export CTS_BUF_LIST      = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL      = $(ARRAY_FLOW_DIR)/post_cts.tcl
+
+# finish
+export POST_FINAL_REPORT_TCL = $(ARRAY_FLOW_DIR)/final_report.tcl

@@ -4,20 +4,24 @@ import klayout.db as db
 import klayout.lay as lay
 
 out = os.environ["OUT"]
+stage = os.environ.get("BOXES_STAGE", "3_place")
+image = os.environ.get("IMAGE", f"{out}/axc_array_placed.png")
 
 # one layer a kind of instance, from the placed boxes in database units
 colors = {"die": 0xffffff, "tiles": 0x3060c0, "taps": 0x707070, "buffers": 0x40c040,
-          "logic": 0xe0a020, "flops": 0xff3030}
+          "logic": 0xe0a020, "flops": 0xff3030, "trunks": 0xff40ff}
 picture = db.Layout()
 picture.dbu = 0.001
 canvas = picture.create_cell("axc_array")
 layers = {kind: picture.layer(number + 1, 0) for number, kind in enumerate(colors)}
 
-with open(f"{out}/placed_boxes.tsv") as boxes:
+with open(f"{out}/{stage}_boxes.tsv") as boxes:
     for line in boxes:
-        master, *corners = line.split("\t")
+        master, *corners, name = line.rstrip("\n").split("\t")
         if master == "DIE":
             kind = "die"
+        elif "_trunk_" in name:
+            kind = "trunks"
         elif master == "axc_tile":
             kind = "tiles"
         elif master.startswith(("DFF", "SDF")):
@@ -47,5 +51,5 @@ while not layer.at_end():
 
 view.max_hier()
 view.zoom_fit()
-view.save_image(f"{out}/axc_array_placed.png", 3600, 460)
-print(f"image: {out}/axc_array_placed.png")
+view.save_image(image, 3600, 460)
+print(f"image: {image}")
