@@ -11,15 +11,16 @@ with the ring master, twelve sequencers and the control bus.
 
 ![placed tile, run t03](runs/t03_tile_placed.png)
 
-The design is not signed off. The trial netlist is placed at both levels and
-the tile has its clock tree and global route; detailed routing, GDS, the
-array's trunks and a whole sign-off run are still to come. The
+The design is not signed off. Both levels have their clock trees and are
+routed globally without overflow, each still missing setup by about 45 ps at
+global route (runs t04 and a02); detailed routing, GDS and a whole sign-off
+run are still to come. The
 figures below come from the runs named in the table (records in `runs/`), made
 on the RTL of commit 0a67672, and from the CI checks of the same commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz | tile placed WNS -32.1 ps, ideal clocks; -43.4 ps at global route (open) | t03, t04 |
+| core clock | 1.0 GHz | tile placed WNS -32.1 ps, ideal clocks; -43.4 ps at global route; array -45.8 ps at global route (open) | t03, t04, a02 |
 | ring clock | 200 MHz | tile placed, ring_clk group +173 ps | t03 |
 | scan shift | 100 MHz | array placed, shift setup met | a01 |
 | uncertainty, derates | 30 ps setup, 8 ps hold, 5% | in every SDC, early sign-off sdc passes | CI |
@@ -30,7 +31,7 @@ on the RTL of commit 0a67672, and from the CI checks of the same commit.
 | chained pins | east pin on its west partner's track and layer | held by the floorplan check | CI |
 | array row, channels | one row, at most 10 um | one row, 8.208 um (die 936.144 x 111.240 um) | a01 |
 | array signal layers | to M7 | M7 set as top layer | a01 |
-| clock insertion, skew | 350 ps tile, 595 ps array; 80 and 100 ps | tile clk at most 184 ps, skew 19 ps at SS; array trunks not built (open) | c01 |
+| clock insertion, skew | 350 ps tile, 595 ps array; 80 and 100 ps | tile clk at most 184 ps, skew 19 ps at SS; array 528 ps (clk) and 544 ps (ring_clk) to the tile registers at SS, from views (flat check open) | c01, a02 |
 | SLVT share | at most 32% | 11.0% of the tile's cells after the tree | t04 |
 | static IR drop | 0.8% tile, 2.2% array | not run yet (open) | - |
 | latency | at most 5 cycles | 5 cycles | bench |
@@ -63,6 +64,7 @@ Verilator, Icarus Verilog and KLayout. The test command is `make ci`, which
 | `make tile-place tile-report` | placed tile, timing and congestion reports, picture |
 | `make tile-abstract` | tile LEF and Liberty (slow, fast), one session a corner |
 | `make place-array` | placed array from the tile's views |
+| `make route-array` | array with scan of the top, clock trunks and routing |
 | `make tile-final` | routed tile and its GDS (clock tree, repair, routing) |
 | `make ci` | the CI checks above |
 
