@@ -98,8 +98,10 @@ Findings on the plan
      - medium
      - ``ring_clk`` enters at the south centre beside ``clk`` with a trunk of
        the same shape. Only the ring data pins stay at the west.
-     - the clock insertion and skew script on both clocks at every corner,
-       after the clock trees are built
+     - the clock insertion and skew script on both clocks at every corner;
+       the array's trunks reach the tile registers in 483 to 528 ps (``clk``)
+       and 492 to 544 ps (``ring_clk``) at SS from the tile's views (run
+       a02), and the flat check waits for both routed levels
    * - R9
      - One feed point per bump at a 50 um pitch gave 2.7% drop at
        1.6 W/mm2, against an array share of 2.0%.
