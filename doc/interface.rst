@@ -143,7 +143,7 @@ event                                                        visible
 ============================================================ =========================
 sample on ``smp_data`` with ``smp_valid`` in cycle t         decision in cycle t+5
 ``host_in`` of the array in cycle c                          ``host_out`` in cycle c+12
-training event in cycle c                                    slot at tile ``p`` in c+4+p
+training event in cycle c                                    slot at tile ``p`` in c+5+p
 ``rst_n`` rising (the pin) in cycle c                        samples accepted from the
                                                              cycle after the local reset
                                                              ends (c+2 in the RTL)

@@ -244,7 +244,10 @@ slot 0 of its register, and drives ``ctl_out`` with the register rotated down
 by one slot (slot ``m+1`` moves to slot ``m``, slot 0 to slot 11). Tile ``i``
 therefore sees the slot of port ``i``. The tile's control register and the
 control-bus source register are cleared by reset. ``u_tile_11.ctl_out`` is
-left open.
+left open. Beside each shifter of the LMS update the tile keeps a copy of the
+``s`` field, and beside each LMS bank a copy of ``adapt``; each copy loads
+``ctl_in`` in the same cycle and under the same reset as the control register,
+so it always holds the same value, and only the copies' fan-out differs.
 
 Each port has a sequencer in the top on ``clk``. ``trn_done[p]`` and
 ``trn_restart[p]`` are events: a 1 in a cycle is one event. They pass through
@@ -267,9 +270,12 @@ once ``s`` has reached 12.
 
 Timing of the chain: an event on a training pin in cycle ``c`` is in the port
 register in cycle ``c+1``, changes the sequencer state seen in cycle ``c+2``,
-the control-bus source register in cycle ``c+3``, and the control register of
-tile ``p`` in cycle ``c+4+p``. A timer step seen in the sequencer state in
-cycle ``c`` reaches tile ``p`` in cycle ``c+2+p`` in the same way.
+the slot stage register in cycle ``c+3``, the control-bus source register in
+cycle ``c+4``, and the control register of tile ``p`` in cycle ``c+5+p``. A
+timer step seen in the sequencer state in cycle ``c`` reaches tile ``p`` in
+cycle ``c+3+p`` in the same way. The slot stage is a plain register between
+each sequencer and the source; it is there because a sequencer beside port
+11's pins is too far from the source beside tile 0 for one cycle of wire.
 
 Host transmit bus
 -----------------

@@ -149,13 +149,22 @@ module axc_array (
     );
 
     // control bus source
+    //
+    // A sequencer sits by its port's pins, up to 830 um from the source beside tile 0, which
+    // is more than one cycle of wire at the slow corner (the array's global-route run). Each
+    // slot therefore passes a register stage of its own, which the placer puts between the
+    // two, ahead of the source register.
+    reg [95:0] slot_stage;
     reg [95:0] ctl_source;
 
     always @(posedge clk) begin
-        if (!core_rst_n)
+        if (!core_rst_n) begin
+            slot_stage <= 96'd0;
             ctl_source <= 96'd0;
-        else
-            ctl_source <= slots;
+        end else begin
+            slot_stage <= slots;
+            ctl_source <= slot_stage;
+        end
     end
 
     // ring master

@@ -6,8 +6,8 @@ module axc_datapath #(
     input  wire        scan_en,
     input  wire [47:0] smp_data,
     input  wire        smp_valid,
-    input  wire [3:0]  lms_shift,
-    input  wire        lms_adapt,
+    input  wire [3:0]  lms_shift_next,
+    input  wire        lms_adapt_next,
     output wire [15:0] dec_level,
     output wire [39:0] dec_soft,
     output wire        dec_valid,
@@ -358,7 +358,13 @@ module axc_datapath #(
     assign residual_valid = valid_s4;
 
     // lms update from symbol k-3 while symbol k is in s1
-    wire lms_enable = (valid_s1 & lms_adapt) | ~core_rst_n;
+    //
+    // The step and adapt fields come from copies of the tile's control register: one step
+    // copy beside each shifter and one adapt copy beside each bank, each loading the
+    // control-bus input in the same cycle and under the same reset as the control register,
+    // so each always equals its field there. One register driving all 512 accumulator
+    // inputs took four buffer stages (the tile's clock-tree run). The keep attribute holds
+    // the copies apart in synthesis.
     wire [4*PRED_LAGS*16-1:0] lms_delta;
     reg  [3:0] positive_pick;
 
@@ -387,7 +393,15 @@ module axc_datapath #(
         for (in_pair = 0; in_pair < 4; in_pair = in_pair + 1) begin : g_delta
             for (lag = 0; lag < PRED_LAGS; lag = lag + 1) begin : g_lag
                 reg  [5:0] operand;
+                (* keep *) reg [3:0] shift_copy;
                 wire signed [15:0] scaled = {operand, 10'd0};
+
+                always @(posedge clk) begin
+                    if (!core_rst_n)
+                        shift_copy <= 4'd0;
+                    else
+                        shift_copy <= lms_shift_next;
+                end
 
                 always @(posedge clk) begin
                     if (!core_rst_n)
@@ -402,12 +416,23 @@ module axc_datapath #(
                         operand <= noise_history[(lag+4)*24 + 6*in_pair +: 6];
                 end
 
-                assign lms_delta[(in_pair*PRED_LAGS + lag)*16 +: 16] = scaled >>> lms_shift;
+                assign lms_delta[(in_pair*PRED_LAGS + lag)*16 +: 16] = scaled >>> shift_copy;
             end
         end
 
         for (out_pair = 0; out_pair < 4; out_pair = out_pair + 1) begin : g_bank_row
             for (in_pair = 0; in_pair < 4; in_pair = in_pair + 1) begin : g_bank
+                (* keep *) reg adapt_copy;
+
+                always @(posedge clk) begin
+                    if (!core_rst_n)
+                        adapt_copy <= 1'b0;
+                    else
+                        adapt_copy <= lms_adapt_next;
+                end
+
+                wire lms_enable = (valid_s1 & adapt_copy) | ~core_rst_n;
+
                 axc_lms_bank #(
                     .LAGS(PRED_LAGS)
                 ) u_bank (

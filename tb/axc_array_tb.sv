@@ -218,6 +218,7 @@ module axc_array_tb;
   int seq_timer [PORTS];
   logic [11:0] trn_done_reg = 0;
   logic [11:0] trn_restart_reg = 0;
+  logic [7:0] slot_stage [PORTS];
   logic [7:0] ctl_source [PORTS];
   logic [7:0] ctl_reg [PORTS][PORTS];
 
@@ -227,10 +228,12 @@ module axc_array_tb;
   endfunction
 
   function automatic void control_edge();
+    logic [7:0] stage_next [PORTS];
     logic [7:0] source_next [PORTS];
     logic [7:0] ctl_next [PORTS][PORTS];
 
-    for (int p = 0; p < PORTS; p++) source_next[p] = seq_slot(p);
+    for (int p = 0; p < PORTS; p++) stage_next[p] = seq_slot(p);
+    for (int p = 0; p < PORTS; p++) source_next[p] = slot_stage[p];
     for (int m = 0; m < PORTS; m++) ctl_next[0][m] = ctl_source[m];
     for (int i = 1; i < PORTS; i++)
       for (int m = 0; m < PORTS; m++) ctl_next[i][m] = ctl_reg[i - 1][(m + 1) % PORTS];
@@ -253,6 +256,7 @@ module axc_array_tb;
       end
     end
 
+    slot_stage = stage_next;
     ctl_source = source_next;
     ctl_reg = ctl_next;
   endfunction
@@ -293,6 +297,7 @@ module axc_array_tb;
       seq_state[p] = SEQ_IDLE;
       seq_shift[p] = 6;
       seq_timer[p] = 0;
+      slot_stage[p] = 0;
       ctl_source[p] = 0;
       for (int m = 0; m < PORTS; m++) ctl_reg[p][m] = 0;
       expect_head[p] = 0;
@@ -1024,7 +1029,7 @@ module axc_array_tb;
     ticks(40);
     ring_read(0, ADDR_CTL_SLOT);
     ring_read(11, ADDR_CTL_SLOT);
-    while (cyc < last_done + 6144 + 2 + 12 + 150) tick();
+    while (cyc < last_done + 6144 + 3 + 12 + 150) tick();
     stop_traffic();
     ring_read(0, ADDR_CTL_SLOT);
     ring_read(11, ADDR_CTL_SLOT);
@@ -1391,7 +1396,7 @@ module axc_array_tb;
     event_cycle = cyc + 40;
     sched_restart[event_cycle] = 12'hFFF;
     traffic(12'hFFF, MODE_FULL, SRC_ALIGN, 12);
-    for (int p = 0; p < PORTS; p++) start_cycle[p] = event_cycle - 5 + p;
+    for (int p = 0; p < PORTS; p++) start_cycle[p] = event_cycle - 4 + p;
     drain();
     for (int p = 0; p < PORTS; p++) begin
       ring_read(p, coef_address(p % 4, (p + 1) % 4, 0));
@@ -1401,7 +1406,7 @@ module axc_array_tb;
     // first step of s
     done(12'h108);
     event_cycle = cyc + 1;
-    while (cyc < event_cycle + 1024 + 2 + 12) tick();
+    while (cyc < event_cycle + 1024 + 3 + 12) tick();
     ring_read(3, ADDR_CTL_SLOT);
     ring_read(8, ADDR_CTL_SLOT);
     ring_read(5, ADDR_CTL_SLOT);
@@ -1414,7 +1419,7 @@ module axc_array_tb;
     ring_read(3, ADDR_CTL_SLOT);
     while (cyc < event_cycle + 700) tick();
     ring_read(8, ADDR_CTL_SLOT);
-    while (cyc < event_cycle + 1024 + 2 + 12) tick();
+    while (cyc < event_cycle + 1024 + 3 + 12) tick();
     ring_read(8, ADDR_CTL_SLOT);
     ring_read(3, ADDR_CTL_SLOT);
   endtask
