@@ -175,4 +175,5 @@ clean-tile:
 -include flow/axc_array/array.mk
 -include flow/axc_tile/backend.mk
 -include flow/common/checks.mk
+-include flow/common/signoff.mk
 -include flow/common/signoff_checks.mk

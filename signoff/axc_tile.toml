@@ -101,6 +101,22 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "asynchronous resets at the pins, released through the tile's own reset synchronizers"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_core.ack", "u_ring_core.ready", "u_ring_node.request"]
+reason = "request, acknowledge and ready of the handshake between the ring node and the core, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_core.hold"]
+to = ["u_ring_node.reply_data"]
+reason = "read data held in the core until the request falls; the node loads it only once the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.address", "u_ring_node.write", "u_ring_node.write_data"]
+reason = "address, write flag and write data held by the node from before the request rises until the synchronized acknowledge falls; the core acts on them only when the synchronized request is high"
+
 [[coverage.exclude]]
 module = "axc_ring_node"
 text = ["default: begin"]

@@ -35,7 +35,7 @@ ARRAY_SESSION = cd $(ARRAY_WORK) && env AXC_ROOT=$(ARRAY_ROOT) RESULTS=$(ARRAY_R
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TILE_LEF=$(abspath $(TILE_LEF)) \
 	TILE_LIB_SLOW=$(abspath $(TILE_LIB_SLOW)) TILE_LIB_FAST=$(abspath $(TILE_LIB_FAST))
 
-.PHONY: synth-array floorplan-array place-array report-array cts-array route-array final-array clean-array
+.PHONY: synth-array floorplan-array place-array report-array cts-array grt-array route-array final-array clean-array
 
 $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST):
 	@echo "$@ is missing: write the tile's views first (make tile-abstract)" >&2; exit 1
@@ -64,7 +64,10 @@ report-array:
 cts-array: place-array
 	$(ARRAY_FLOW) cts
 
-route-array: cts-array
+grt-array: cts-array
+	$(ARRAY_FLOW) grt
+
+route-array: grt-array
 	$(ARRAY_FLOW) route
 
 # fill, extraction and the final report; the merge takes the tile as a macro, so the

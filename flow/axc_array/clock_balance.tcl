@@ -19,7 +19,7 @@ proc add_delay_stage {leaf stage} {
   set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation {*}[$leaf getLocation]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block "${name}_out"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [$input getNet]
   $input disconnect

@@ -33,7 +33,7 @@ namespace eval trunks {
     $buffer setLocation [expr {round($x * $dbu) - [$master getWidth] / 2}] [expr {[$core yMin] + $row * $row_height}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block "${name}_out"]
     $output setSigType CLOCK
     [$buffer findITerm Y] connect $output
     return $output

@@ -1,3 +1,5 @@
+source $::env(AXC_ROOT)/flow/axc_tile/gate_balance.tcl
+
 # port budgets count from the mean arrival at the registers, which only the built tree gives
 set ::clock_tree_built 1
 read_sdc $::env(AXC_FLOW_SDC)

@@ -1,0 +1,26 @@
+# every level from a clean checkout to GDS, the sign-off of each level, then the project's
+# own checks; make -k carries on past a failing check so that every one reports
+SIGNOFF_RUN_CORES ?= 8
+SIGNOFF_RECORD ?=
+
+.PHONY: signoff signoff-build signoff-levels signoff-checks
+
+signoff:
+	$(MAKE) --no-print-directory signoff-build
+	$(MAKE) --no-print-directory -k signoff-levels signoff-checks
+
+signoff-build:
+	$(MAKE) --no-print-directory tile-views
+	$(MAKE) --no-print-directory final-array
+
+# the array's run reads the tile's report from its default folder, so the tile goes first
+signoff-levels:
+	@status=0; \
+	signoff run signoff/axc_tile.toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_RECORD) || status=1; \
+	signoff run signoff/axc_array.toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_RECORD) || status=1; \
+	exit $$status
+
+signoff-checks:
+	$(MAKE) --no-print-directory -k check-reset-x \
+		check-scan-shift check-vt-share check-floorplan CHECK_STAGE=6_final LAYOUT_STAGE=6_final \
+		check-scan-shift-array check-clock-tile check-clock-array check-flat check-views
