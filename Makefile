@@ -146,8 +146,8 @@ test-check-reset-x:
 SIGNOFF_CORES := 8
 .PHONY: ci-function
 ci-function:
-	signoff run signoff/axc_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_tile_function
-	signoff run signoff/axc_array.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_array_function
+	signoff run signoff/axc_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_tile_function
+	signoff run signoff/axc_array.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_array_function
 
 # constraints and taps of both levels, on the placed tile and the synthesized top
 .PHONY: ci-early

@@ -35,7 +35,7 @@ ARRAY_SESSION = cd $(ARRAY_WORK) && env AXC_ROOT=$(ARRAY_ROOT) RESULTS=$(ARRAY_R
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TILE_LEF=$(abspath $(TILE_LEF)) \
 	TILE_LIB_SLOW=$(abspath $(TILE_LIB_SLOW)) TILE_LIB_FAST=$(abspath $(TILE_LIB_FAST))
 
-.PHONY: synth-array floorplan-array place-array report-array cts-array grt-array route-array final-array clean-array
+.PHONY: synth-array floorplan-array place-array report-array cts-array grt-array route-array array-power-sources final-array clean-array
 
 $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST):
 	@echo "$@ is missing: write the tile's views first (make tile-abstract)" >&2; exit 1
@@ -79,6 +79,18 @@ final-array: route-array
 	$(ARRAY_SESSION) BOXES_STAGE=6_final IMAGE=$(ARRAY_OUT)/axc_array_routed.png $(ARRAY_PYTHON) $(ARRAY_ROOT)/flow/axc_array/place_image.py
 	@test -f $(TILE_GDS) || { echo "$(TILE_GDS) is missing: the array's GDS waits for the tile's (make tile-final)" >&2; exit 1; }
 	$(ARRAY_FLOW) finish
+
+# bump feed points for sign-off's IR check, from the floorplan; the committed file must equal
+# the one written here, and UPDATE=1 replaces it
+ARRAY_POWER_SOURCES := $(ARRAY_ROOT)/signoff/axc_array_power.toml
+array-power-sources:
+	mkdir -p $(ARRAY_OUT)
+	$(ARRAY_SESSION) SOURCES_DB=$(ARRAY_RESULTS)/2_floorplan.odb SOURCES_OUT=$(ARRAY_OUT)/axc_array_power.toml \
+		openroad -no_init -exit $(ARRAY_ROOT)/scripts/bump_sources.tcl 2>&1 | grep '^bump sources'
+	$(if $(UPDATE),cp $(ARRAY_OUT)/axc_array_power.toml $(ARRAY_POWER_SOURCES))
+	@cmp -s $(ARRAY_OUT)/axc_array_power.toml $(ARRAY_POWER_SOURCES) || { \
+		echo "FAIL power sources: $(ARRAY_POWER_SOURCES) differs from the floorplan's (make array-power-sources UPDATE=1)"; exit 1; }
+	@echo "PASS power sources: the committed bump map matches the floorplan"
 
 clean-array:
 	rm -rf $(ARRAY_WORK)

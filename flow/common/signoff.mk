@@ -12,6 +12,7 @@ signoff:
 signoff-build:
 	$(MAKE) --no-print-directory tile-views
 	$(MAKE) --no-print-directory final-array
+	$(MAKE) --no-print-directory array-power-sources
 
 # the array's run reads the tile's report from its default folder, so the tile goes first
 signoff-levels:
