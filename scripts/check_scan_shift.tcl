@@ -18,7 +18,11 @@ foreach inst [$block getInsts] {
     lappend physical [$master getName]
   }
 }
-write_verilog -remove_cells [lsort -unique $physical] $out/axc_tile.v
+# Verilator refuses an instance named like a net, as the array's clock trunk buffers are
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} { $inst rename "[$inst getName]_cell" }
+}
+write_verilog -remove_cells [lsort -unique $physical] $out/[$block getName].v
 
 # what drives a net, looking through buffers and inverters: {port name inversions},
 # {pin iterm inversions} or {none "" inversions}
@@ -63,21 +67,45 @@ proc describe {kind driver} {
   }
 }
 
-# each chain traced back from scan_out[i] by the SI pins
+# tiles of the array, west to east
+set by_x {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend by_x [list [lindex [$inst getLocation] 0] [$inst getName]] }
+}
+set west_to_east {}
+foreach entry [lsort -integer -index 0 $by_x] { lappend west_to_east [lindex $entry 1] }
+
+# each chain traced back from scan_out[i] by the SI pins, and through a tile from its
+# scan_out[i] to its scan_in[i]
 set chained {}
 set lengths {}
 set inverted {}
 set traced {}
+set crossings {}
 for {set index 0} {$index < 9} {incr index} {
   set want_clock [expr {$index < 8 ? "clk" : "ring_clk"}]
   set flops {}
   set clocks {}
   set faults {}
   set off_scan_en {}
+  set tiles {}
   set where "scan_out\[$index\]"
   lassign [source_of [[$block findBTerm "scan_out\[$index\]"] getNet]] kind driver inversions
   while 1 {
     if {$kind eq "port" && $driver eq "scan_in\[$index\]"} break
+    if {$kind eq "pin" && [[[$driver getInst] getMaster] isBlock]} {
+      set tile [$driver getInst]
+      if {[[$driver getMTerm] getName] ne "scan_out\[$index\]" || [$tile getName] in $tiles} {
+        lappend faults "$where is driven by [describe $kind $driver]"
+        break
+      }
+      set tiles [linsert $tiles 0 [$tile getName]]
+      set where "scan_in\[$index\] of [$tile getName]"
+      set tile_inversions $inversions
+      lassign [source_of [[$tile findITerm "scan_in\[$index\]"] getNet]] kind driver inversions
+      incr inversions $tile_inversions
+      continue
+    }
     if {$kind ne "pin" || [[$driver getMTerm] getName] ne "QN"
         || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
       lappend faults "$where is driven by [describe $kind $driver]"
@@ -99,6 +127,9 @@ for {set index 0} {$index < 9} {incr index} {
     lassign [source_of [[$flop findITerm SI] getNet]] kind driver inversions
     incr inversions $si_inversions
   }
+  if {[llength $faults] == 0 && $tiles ne $west_to_east} {
+    lappend faults "runs through [expr {[llength $tiles] ? [join $tiles {, }] : "no tile"}], not every tile west to east"
+  }
   if {[llength $off_scan_en] > 0} {
     lappend faults "[llength $off_scan_en] flops with SE not on scan_en, such as [lindex $off_scan_en 0]"
   }
@@ -108,14 +139,19 @@ for {set index 0} {$index < 9} {incr index} {
     lappend faults "mixes clocks: [join $counts {, }]"
   }
   set length [llength $flops]
+  set through ""
+  if {[llength $tiles] > 0} { set through " in the top and [llength $tiles] tiles" }
+  set ends ""
+  if {$length > 0} { set ends ", first [[lindex $flops end] getName], last [[lindex $flops 0] getName]" }
   if {[llength $faults] == 0} {
-    puts "trace chain $index: $length flops on $want_clock, first [[lindex $flops end] getName], last [[lindex $flops 0] getName]"
+    puts "trace chain $index: $length flops on $want_clock$through$ends"
   } else {
-    puts "trace chain $index: FAIL $length flops back from scan_out\[$index\]: [join $faults {; }]"
+    puts "trace chain $index: FAIL $length flops$through back from scan_out\[$index\]: [join $faults {; }]"
   }
   lappend lengths $length
   lappend inverted [expr {$inversions % 2}]
   lappend traced [expr {[llength $faults] == 0}]
+  lappend crossings [llength $tiles]
 }
 
 # every flop but the reset synchronizers, which are cleared from a reset port, is on a chain
@@ -123,7 +159,8 @@ set synchronizers 0
 set unchained {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isSequential] || [string match ICG* [$master getName]] || [dict exists $chained $inst]} continue
+  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]
+      || [dict exists $chained $inst]} continue
   set clear [$inst findITerm RESETN]
   if {$clear ne "NULL"} {
     lassign [source_of [$clear getNet]] kind driver
@@ -145,6 +182,9 @@ set file [open $out/scan_chains.vh w]
 set packed {}
 foreach length $lengths { set packed [linsert $packed 0 "16'd$length"] }
 puts $file "localparam \[9*16-1:0\] CHAIN_LENGTHS = {[join $packed {, }]};"
+set packed {}
+foreach count $crossings { set packed [linsert $packed 0 "16'd$count"] }
+puts $file "localparam \[9*16-1:0\] CHAIN_TILES = {[join $packed {, }]};"
 puts $file "localparam \[8:0\] CHAIN_INVERTED = 9'b[join [lreverse $inverted] {}];"
 puts $file "localparam \[8:0\] CHAIN_TRACED = 9'b[join [lreverse $traced] {}];"
 puts $file "localparam UNCHAINED_NONE = [expr {[llength $unchained] == 0}];"
