@@ -60,5 +60,6 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 # -25 ps after ten minutes, as the misses come from the clock tree and the control fanout
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# finish
+# finish: the timing ECO on the routed database replaces the copy that becomes 6_1_fill.odb
+export POST_DENSITY_FILL_TCL  = $(AXC_ROOT)/flow/axc_tile/vt_eco.tcl
 export POST_FINAL_REPORT_TCL  = $(AXC_ROOT)/flow/axc_tile/final_report.tcl
