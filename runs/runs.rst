@@ -14,4 +14,5 @@ t03    tile    detailed place    -32.1         -328.9   -0.3      0          -  
 a01    array   detailed place    -64.6         -64.6    +35.6     -          -     104,134
 t04    tile    global route      -43.4         -13,588  +7.3      0          -     6,059
 a02    array   global route      -45.8         -45.8    +10.2     0          -     104,134
+t05    tile    routed, extracted -14.1         -218.6   +7.3      0          0     6,259
 ====== ======= ================= ============= ======== ========= ========== ===== ================

@@ -6,12 +6,18 @@ set ::clock_tree_built 1
 read_sdc $::env(AXC_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# extracted parasitics, at each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_route.spef
+# extracted parasitics, at each corner; extraction runs in a session of its own, because
+# extract_parasitics drops the router's patches from the database that it reads
+set spef $::env(RESULTS_DIR)/5_route.spef
+set extraction [open $::env(RESULTS_DIR)/5_route_extract.tcl w]
+puts $extraction "read_db $::env(RESULTS_DIR)/5_route.odb"
+puts $extraction "define_process_corner -ext_model_index 0 X"
+puts $extraction "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $extraction "write_spef $spef"
+close $extraction
+exec $::env(OPENROAD_EXE) -no_init -exit $::env(RESULTS_DIR)/5_route_extract.tcl > $::env(LOG_DIR)/5_route_extract.log 2>@1
 foreach scene {slow fast} {
-  read_spef -corner $scene $::env(RESULTS_DIR)/5_route.spef
+  read_spef -corner $scene $spef
 }
 
 proc slack_line {label} {
