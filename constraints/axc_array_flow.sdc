@@ -19,14 +19,17 @@ set ring [at_mean_arrival ring_clk]
 set samples [get_ports {smp_data[*] smp_valid[*]}]
 set decisions [get_ports {dec_level[*] dec_soft[*] dec_valid[*]}]
 set_input_delay {*}$core -max 400 $samples
-set_input_delay {*}$core -min 0 $samples
+# The samples and events go straight from the pins to the tiles and sequencers, and after
+# routing their hold at the fast corner fell 28 ps below the post-tree estimate into the
+# tiles with the latest clock (run a03). The flow repairs them to 20 ps beyond the budget.
+set_input_delay {*}$core -min -20 $samples
 set_output_delay {*}$core -max 400 $decisions
 set_output_delay {*}$core -min 0 $decisions
 
 # training events
 set events [get_ports {trn_done[*] trn_restart[*]}]
 set_input_delay {*}$core -max 500 $events
-set_input_delay {*}$core -min 0 $events
+set_input_delay {*}$core -min -20 $events
 
 # host transmit bus
 set_input_delay {*}$core -max 550 [get_ports {host_in[*]}]

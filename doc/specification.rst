@@ -494,7 +494,12 @@ Power and IR drop
 Static drop is at most 3% per rail in all, shared as 0.8% inside the tile and
 2.2% in the array from the bumps to the tile pins. Each rail is fed from bumps
 every 50 um in each direction, and each bump feeds the M9 straps at points
-spread under its 16 um pad.
+spread under its 16 um pad. The array's M9 straps alternate between VSS and
+VDD every 25 um, the first VSS strap centred 24.2 um from the die's west edge,
+so each bump lies on a strap of its own net. Bumps stand on every M9 strap in rows at
+30 um and 80 um from the south edge, and each feeds its strap at three points
+6 um apart; sign-off's IR check is given these points as the array's power
+sources.
 
 Cells and threshold voltages
 ----------------------------
@@ -535,3 +540,12 @@ offers a sample to every port in every cycle and prints
 gave in any 1,000 consecutive cycles, counted from that port's first
 ``dec_valid`` after reset to the decision of the last offered sample. Both
 levels hold this figure to at least 1000.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``fddb503``, the first that carries the control
+field copies and the slot stage. Bench, coverage (100% of lines and branches
+at both levels) and mutants pass on it. A later change to ``rtl/`` needs a
+reason from a run report, the design review or a failing test, given in its
+commit message.

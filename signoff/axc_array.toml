@@ -1,4 +1,4 @@
-include = "signoff/axc_array.limits.toml"
+include = ["signoff/axc_array.limits.toml", "signoff/axc_array_power.toml"]
 design = "designs/axc_array.json"
 
 [files]
@@ -71,10 +71,16 @@ name = "shift"
 sdc = ["constraints/axc_array_shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile_0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's flops head the chains, which are stitched after global placement"
+reason = "the top's flops head the chains, which are stitched after global placement; with scan_en low the tile's scan flops take their data inputs and read no scan_in pin, so the rewired inputs of u_tile_0 are held too"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_tile_*"]
+reason = "the resets reach each tile's own reset synchronizers inside the hardened tile, which the tile's crossings check judges"
 
 [[crossing]]
 scheme = "reset"

@@ -39,6 +39,8 @@ export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(TILE_LIB_SLOW)
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FAST)
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
+# extracted slews after routing exceeded the 320 ps limit by up to 11% on seven top pins (run a03)
+export SLEW_MARGIN       = 20
 export LAYER_PARASITICS_FILE = $(ARRAY_FLOW_DIR)/layer_rc.tcl
 
 # floorplan

@@ -22,10 +22,15 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # upper mesh over the whole array
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 3.0
-# M9 straps alternate VDD and VSS every 25 um with the first centred 25 um from the die's
-# edge, so that bumps on a 50 um pitch for each rail land on straps of their own net
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset [expr {25.0 - 0.8 - $core_left}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 3.0
+
+# M9 is thin, so each rail has bundles of three straps, VSS and VDD alternating every
+# 25 um, and a bump on a 50 um pitch for each rail lands on a bundle of its own net. With
+# single straps the array's drop was 3.0% (run a03).
+foreach shift {-3.2 0.0 3.2} {
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 50 -offset [expr {24.2 + $shift - $core_left}] -nets VSS
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 50 -offset [expr {49.2 + $shift - $core_left}] -nets VDD
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

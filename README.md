@@ -45,7 +45,7 @@ flow scripts in `$FLOW_HOME` with the asap7 platform, OpenROAD, Yosys,
 Verilator, Icarus Verilog and KLayout. The test command is `make ci`, which
 `.ci/run` calls after installing what is missing. It runs, in this order:
 
-- `signoff run --only lock,design,bench,mutants` on both levels;
+- `signoff run --only lock,design,bench,mutants,coverage` on both levels;
 - the four-state reset simulation, and its refusal of a clock gate whose
   enable lacks the reset;
 - the tile through global placement with its checks (unconstrained
@@ -66,6 +66,9 @@ Verilator, Icarus Verilog and KLayout. The test command is `make ci`, which
 | `make place-array` | placed array from the tile's views |
 | `make route-array` | array with scan of the top, clock trunks and routing |
 | `make tile-final` | routed tile and its GDS (clock tree, repair, routing) |
+| `make tile-views` | the routed tile's LEF and Liberty at SS, TT and FF |
+| `make grt-array`, `make final-array` | array at global route, and routed with its GDS |
+| `make signoff` | both levels rebuilt to GDS, `signoff run` on each, then the project's checks |
 | `make ci` | the CI checks above |
 
 ## Contents
