@@ -16,7 +16,7 @@ if {[info exists ::env(WRITE_DB)]} {
   set physical {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE"} continue
+    if {[$master isBlock] || [$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} continue
     lappend physical [$master getName]
   }
   write_verilog -remove_cells [lsort -unique $physical] $::env(WRITE_VERILOG)
@@ -93,8 +93,28 @@ if {[file exists $::env(FLAT_ARRAY_SPEF)] && [file exists $::env(FLAT_TILE_SPEF)
       || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     fail "parasitics: no count in the annotation report: $annotation"
   } elseif {$unannotated > 0 || $partial > 0} {
-    report_parasitic_annotation -report_unannotated
-    fail "parasitics: $unannotated drivers without parasitics, $partial only in part"
+    # the tree builder's dummy loads drive no net, so they have nothing to annotate
+    with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
+    set missing {}
+    set unloaded 0
+    foreach line [split $listing "\n"] {
+      set name [string trim $line]
+      if {![regexp {^\S+/\S+$} $name]} continue
+      set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+      if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+        incr unloaded
+        continue
+      }
+      lappend missing $name
+    }
+    puts "flat: $unloaded unannotated drivers drive no load"
+    if {$unloaded + [llength $missing] != $unannotated} {
+      fail "parasitics: $unannotated unannotated drivers counted, [expr {$unloaded + [llength $missing]}] listed"
+    }
+    if {[llength $missing] > 0 || $partial > 0} {
+      puts [join [lrange $missing 0 19] "\n"]
+      fail "parasitics: [llength $missing] loaded drivers without parasitics, $partial only in part"
+    }
   }
 }
 puts "flat: [llength [get_cells -hierarchical *]] instances, $mode mode at $corner"
