@@ -82,7 +82,9 @@ Findings on the plan
      - S1 hands S2 at most six rows and S2 hands S3 four. The split is derived
        again from placed timing at the chosen order.
      - placed slow-corner timing of the tile at three and at two lags, with
-       the worst loop paths (run records t02 and t03)
+       the worst loop paths (run records t02 and t03), and the routed tile's
+       sign-off, which passes setup with +5.6 ps after its threshold ECO
+       (run t05)
    * - R7
      - The first outline of 62 um by 87 um at 58% holds 3,128 um2, which
        leaves less than the smallest allowed cell for most of the 26,000 cells.
@@ -98,10 +100,9 @@ Findings on the plan
      - medium
      - ``ring_clk`` enters at the south centre beside ``clk`` with a trunk of
        the same shape. Only the ring data pins stay at the west.
-     - the clock insertion and skew script on both clocks at every corner;
-       the array's trunks reach the tile registers in 483 to 528 ps (``clk``)
-       and 492 to 544 ps (``ring_clk``) at SS from the tile's views (run
-       a02), and the flat check waits for both routed levels
+     - the clock insertion and skew script on both clocks at every corner,
+       on the flat netlist of both routed levels: at most 469.5 ps of
+       insertion and 99.2 ps of skew at SS (run c03)
    * - R9
      - One feed point per bump at a 50 um pitch gave 2.7% drop at
        1.6 W/mm2, against an array share of 2.0%.
@@ -109,7 +110,8 @@ Findings on the plan
      - Each bump feeds the M9 straps at points spread under its 16 um pad.
        The limit is shared as 0.8% in the tile and 2.2% in the array.
      - sign-off ``ir`` at both levels, with the bump map in the array's power
-       sources, after routing
+       sources: 0.35% in the tile (run t05); 2.99% in the array with single
+       M9 straps (run a03, open)
 
 Two cases were left to the specification rather than counted as faults. The
 number of outstanding ring requests is settled as one, enforced by the ring

@@ -494,12 +494,12 @@ Power and IR drop
 Static drop is at most 3% per rail in all, shared as 0.8% inside the tile and
 2.2% in the array from the bumps to the tile pins. Each rail is fed from bumps
 every 50 um in each direction, and each bump feeds the M9 straps at points
-spread under its 16 um pad. The array's M9 straps alternate between VSS and
-VDD every 25 um, the first VSS strap centred 24.2 um from the die's west edge,
-so each bump lies on a strap of its own net. Bumps stand on every M9 strap in rows at
-30 um and 80 um from the south edge, and each feeds its strap at three points
-6 um apart; sign-off's IR check is given these points as the array's power
-sources.
+spread under its 16 um pad. The array's M9 straps come in pairs 6.4 um apart, VSS and VDD pairs
+alternating every 25 um with the first VSS pair centred 24.2 um from the die's
+west edge, so each bump covers a pair of its own net. Bumps stand on every pair
+in rows at 30 um and 80 um from the south edge, and each feeds both straps at
+three points 6 um apart; sign-off's IR check is given these points as the
+array's power sources.
 
 Cells and threshold voltages
 ----------------------------

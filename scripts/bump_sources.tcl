@@ -1,6 +1,6 @@
 # Writes the array's bump feed points for sign-off's IR check from a database of the array:
-# a bump on every M9 strap in rows at 30 and 80 um, each feeding three points spread
-# along the strap under its 16 um pad.
+# bumps in rows at 30 and 80 um over the M9 straps, each feeding three points 6 um apart
+# on every strap that it covers.
 foreach name {SOURCES_DB SOURCES_OUT TILE_LEF} {
   if {![info exists ::env($name)]} { error "$name is not set" }
 }

@@ -24,10 +24,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 3.0
 
-# M9 is thin, so each rail has bundles of three straps, VSS and VDD alternating every
-# 25 um, and a bump on a 50 um pitch for each rail lands on a bundle of its own net. With
-# single straps the array's drop was 3.0% (run a03).
-foreach shift {-3.2 0.0 3.2} {
+# M9 is thin, so each rail has pairs of straps 6.4 um apart, VSS and VDD pairs alternating
+# every 25 um, and a bump on a 50 um pitch for each rail covers a pair of its own net. With
+# single straps the array's drop was 3.0% (run a03). A third strap in the middle of each
+# pair was not built by pdngen (run a04).
+foreach shift {-3.2 3.2} {
   add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 50 -offset [expr {24.2 + $shift - $core_left}] -nets VSS
   add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 50 -offset [expr {49.2 + $shift - $core_left}] -nets VDD
 }

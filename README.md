@@ -11,32 +11,36 @@ with the ring master, twelve sequencers and the control bus.
 
 ![placed tile, run t03](runs/t03_tile_placed.png)
 
-The design is not signed off. Both levels have their clock trees and are
-routed globally without overflow, each still missing setup by about 45 ps at
-global route (runs t04 and a02); detailed routing, GDS and a whole sign-off
-run are still to come. The
-figures below come from the runs named in the table (records in `runs/`), made
-on the RTL of commit 0a67672, and from the CI checks of the same commit.
+The tile is signed off: a whole `signoff run signoff/axc_tile.toml` on the
+routed tile gave SIGNOFF PASS (run t05, figures in `runs/signoff.csv`). The
+array is not signed off. Its first whole run (run a03) failed hold, slew, IR
+drop and the functional comparison of the rewired scan inputs of `u_tile_0`;
+the rebuilt array of run a04 passes IR drop and the comparison, and misses
+hold by 3.5 ps on five scan-input paths between the top's flops and the slew
+limit on one pin. Those misses stand in `signoff/pending` with their figures,
+and the project's flat checks add two more (below). The RTL is frozen at
+commit fddb503. The figures below come from the runs named in the table
+(records in `runs/`) on that RTL, and from the CI checks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz | tile placed WNS -32.1 ps, ideal clocks; -43.4 ps at global route; array -45.8 ps at global route (open) | t03, t04, a02 |
-| ring clock | 200 MHz | tile placed, ring_clk group +173 ps | t03 |
-| scan shift | 100 MHz | array placed, shift setup met | a01 |
-| uncertainty, derates | 30 ps setup, 8 ps hold, 5% | in every SDC, early sign-off sdc passes | CI |
-| array port budgets | samples 400, decisions 400, host 550/500, events 500, ring 2250 ps | in the SDC, early sign-off sdc passes; slack open | CI |
-| cells per tile | about 26,000 | 26,982 synthesized at `PRED_LAGS` 2 | t01 |
-| tile utilization, shape | 58%, 1.4:1 | 57.83%, 1.424 (core 65.232 x 92.880 um) | t03 |
-| tile signal layers | M1 to M6 | M2 to M6 routed globally, no overflow | t03 |
-| chained pins | east pin on its west partner's track and layer | held by the floorplan check | CI |
-| array row, channels | one row, at most 10 um | one row, 8.208 um (die 936.144 x 111.240 um) | a01 |
-| array signal layers | to M7 | M7 set as top layer | a01 |
-| clock insertion, skew | 350 ps tile, 595 ps array; 80 and 100 ps | tile clk at most 184 ps, skew 19 ps at SS; array 528 ps (clk) and 544 ps (ring_clk) to the tile registers at SS, from views (flat check open) | c01, a02 |
-| SLVT share | at most 32% | 11.0% of the tile's cells after the tree | t04 |
-| static IR drop | 0.8% tile, 2.2% array | not run yet (open) | - |
+| core clock | 1.0 GHz | tile +5.6 ps setup, +7.3 ps hold after routing and its ECO (sign-off PASS); array setup met, hold -3.5 ps at FF on five paths (open) | t05, a04 |
+| ring clock | 200 MHz | tile ring_clk group +53.5 ps routed; array met | t05, a04 |
+| scan shift | 100 MHz | shift mode met at both levels in sign-off but for the array's five hold paths; all nine chains shift through the tile and the whole array | t05, a04, c02, c03 |
+| uncertainty, derates | 30 ps setup, 8 ps hold, 5% | in every SDC, sign-off sdc passes at both levels | t05, a04 |
+| array port budgets | samples 400, decisions 400, host 550/500, events 500, ring 2250 ps | met in sign-off | a04 |
+| cells per tile | about 26,000 | 28,182 synthesized, 29,098 placed and routed | t05 |
+| tile utilization, shape | 58%, 1.4:1 | 57.88%, 1.378 (core 67.392 x 92.880 um, die 69.120 x 95.040 um) | t05 |
+| tile signal layers | M1 to M6 | routed on M2 to M6, no violation | t05 |
+| chained pins | east pin on its west partner's track and layer | 283 pairs aligned, floorplan check | c02 |
+| array row, channels | one row, at most 10 um | one row, die 962.064 x 111.240 um | a03 |
+| array signal layers | to M7 | routed to M7, no violation | a04 |
+| clock insertion, skew | 350 ps tile, 595 ps array; 80 and 100 ps | tile at most 210.6 ps, skew 47.4 ps; array flat at most 468.3 ps, skew 100.5 ps at SS (open) | c02, c03 |
+| SLVT share | at most 32% | 10.7% of the tile's cells | t05 |
+| static IR drop | 0.8% tile, 2.2% array | tile 0.35%; array within 2.2% | t05, a04 |
 | latency | at most 5 cycles | 5 cycles | bench |
 | throughput | one symbol a cycle a port | 1000 symbols per 1,000 cycles | bench |
-| Liberty views | within 10 ps of the extracted tile at SS, TT, FF | tree-stage views off by up to 30.7 ps on outputs at SS (open) | c01 |
+| Liberty views | within 10 ps of the extracted tile at SS, TT, FF | 1,008 arcs within 7.4 ps at each corner | c02 |
 
 ## Using it
 
@@ -70,6 +74,16 @@ Verilator, Icarus Verilog and KLayout. The test command is `make ci`, which
 | `make grt-array`, `make final-array` | array at global route, and routed with its GDS |
 | `make signoff` | both levels rebuilt to GDS, `signoff run` on each, then the project's checks |
 | `make ci` | the CI checks above |
+
+`make signoff` runs the project's own checks after the two sign-off runs
+(`make signoff-checks`): the four-state reset simulation, the scan shift
+through the tile and through the whole array, the SLVT share, the floorplan
+and pin alignment, clock insertion and skew of the tile and of the flat array
+at SS, TT and FF, flat timing of the array with the twelve tile netlists and
+their SPEF in both modes at SS and FF, and the tile's views against the
+extracted tile. Each of these checks has a bad case that it must refuse
+(`make test-check-...`). Their misses stand in `signoff/pending` under keys
+without a colon.
 
 ## Contents
 
