@@ -101,8 +101,8 @@ Findings on the plan
      - ``ring_clk`` enters at the south centre beside ``clk`` with a trunk of
        the same shape. Only the ring data pins stay at the west.
      - the clock insertion and skew script on both clocks at every corner,
-       on the flat netlist of both routed levels: at most 469.5 ps of
-       insertion and 99.2 ps of skew at SS (run c03)
+       on the flat netlist of both routed levels: at most 468.3 ps of
+       insertion; skew 100.5 ps for ``clk`` at SS, 0.5 ps over (run c03, open)
    * - R9
      - One feed point per bump at a 50 um pitch gave 2.7% drop at
        1.6 W/mm2, against an array share of 2.0%.
@@ -111,7 +111,7 @@ Findings on the plan
        The limit is shared as 0.8% in the tile and 2.2% in the array.
      - sign-off ``ir`` at both levels, with the bump map in the array's power
        sources: 0.35% in the tile (run t05); 2.99% in the array with single
-       M9 straps (run a03, open)
+       M9 straps (run a03), 1.54% with pairs (run a04)
 
 Two cases were left to the specification rather than counted as faults. The
 number of outstanding ring requests is settled as one, enforced by the ring

@@ -37,3 +37,24 @@ Sign-off read it differently. A first run of ``ir``, ``electrical``,
 The hold misses on the samples into the tiles are gone in sign-off; five
 scan-input paths between the top's flops miss by up to 3.5 ps, and one pin
 of a repair buffer chain is 14% over the slew limit at SS.
+
+The whole ``signoff run signoff/axc_array.toml`` on this array, with the two
+misses listed in ``signoff/pending``, ended open::
+
+    PASS  drc          3 of 3 items passed, 2450 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN axc_array (not signed off): 27 passed; open: slack, electrical
+
+IR drop fell from 2.99% to 1.54% (10.8 mV), setup at SS has +131.9 ps, and
+DRC, LVS and the level check against the tile's own run pass. The figures are
+in ``runs/signoff.csv``. Both open misses could be taken up on the routed
+database without new wires, by threshold swaps as on the tile: slower cells on
+the five scan-input paths and a faster driver ahead of ``place3086``; that ECO
+is not written yet.
+
+======================== ============== ========= ============ ========
+stage                    setup WNS      TNS       hold WNS     IR drop
+======================== ============== ========= ============ ========
+a03, sign-off            +132.0         0         -11.5        2.99%
+a04, sign-off            +131.9         0         -3.5         1.54%
+======================== ============== ========= ============ ========

@@ -37,17 +37,27 @@ accumulator of ``u_tile_3``::
 It adds the spread of the tile pins (54 ps after routing) to the tile's own
 47 ps, which the delay stages ahead of the clock gates (run t05) make.
 
-Flat timing of run a03, worst slack in ps:
+Flat timing, worst slack in ps:
 
-====== ====== ============ ============
-mode   corner setup        hold
-====== ====== ============ ============
-func   slow   +5.6         +7.9
-func   fast   +279.0       -21.6
-shift  slow   +217.1       +3.2
-shift  fast   +572.7       -24.4
-====== ====== ============ ============
+====== ====== ============ ============ ============ ============
+mode   corner setup (a03)  hold (a03)   setup (a04)  hold (a04)
+====== ====== ============ ============ ============ ============
+func   slow   +5.6         +7.9         +5.6         +21.9
+func   fast   +279.0       -21.6        +278.3       -5.6
+shift  slow   +217.1       +3.2         +217.1       +17.0
+shift  fast   +572.7       -24.4        +572.7       -8.4
+====== ====== ============ ============ ============ ============
 
-The scan shift of run a03 passed on all nine chains of the whole array: each
+In run a04 the hold misses at FF are on samples into the S1 registers of
+``u_tile_4`` and ``u_tile_5`` (TNS -62.8 ps in func, -213.4 ps in shift)::
+
+    u_tile_4/u_datapath.sample_s1[47]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  295.03  289.45   -5.57 (VIOLATED)
+    u_tile_5/u_datapath.valid_s1$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)    309.56  304.02   -5.54 (VIOLATED)
+
+Sign-off on the tile's views passes these paths; flat timing adds the spread
+of the clock inside the tile to that of its pins, which the views reduce to
+one latency.
+
+The scan shift of runs a03 and a04 passed on all nine chains of the whole array: each
 ``clk`` chain has 42 of the top's flops and 296 or 297 in each tile (3,594 or
 3,606 flops), the ``ring_clk`` chain 69 and 89 (1,137 flops).

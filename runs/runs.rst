@@ -14,5 +14,7 @@ t03    tile    detailed place    -32.1         -328.9   -0.3      0          -  
 a01    array   detailed place    -64.6         -64.6    +35.6     -          -     104,134
 t04    tile    global route      -43.4         -13,588  +7.3      0          -     6,059
 a02    array   global route      -45.8         -45.8    +10.2     0          -     104,134
-t05    tile    routed, extracted -14.1         -218.6   +7.3      0          0     6,259
+t05    tile    routed, ECO       +5.6          0        +7.3      0          0     6,259
+a03    array   routed, sign-off  +132.0        0        -11.5     0          0     107,020
+a04    array   routed, sign-off  +131.9        0        -3.5      0          0     107,020
 ====== ======= ================= ============= ======== ========= ========== ===== ================

@@ -84,7 +84,17 @@ the routing as it is::
     vt eco: round 3, 6 cells to SLVT, setup 5.6 ps (total 0.0 ps), hold 7.3 ps
     vt eco: 108 cells to SLVT in all
 
-SLVT rose from 10.4% to 10.7% of the cells.
+SLVT rose from 10.4% to 10.7% of the cells. The first version of the hook
+extracted the parasitics in the flow's own session, and ``extract_parasitics``
+dropped the router's patches from the database that it then wrote: sign-off's
+routing check found 10,758 min-area and corner-spacing markers (``Min_Area/M2:
+7188`` and others). The extraction now runs in a session of its own, and the
+whole sign-off of the tile after the ECO gave::
+
+    SIGNOFF PASS axc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+with +5.6 ps of setup at SS, +7.3 ps of hold at FF, 0.35% of IR drop, 15.4 mW
+on the workload and no DRC marker outside the classes that stock blocks break.
 
 ======================== ============= ============= ============= =============
 stage                    setup WNS     TNS           hold WNS      overflow/DRC

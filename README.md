@@ -13,18 +13,21 @@ with the ring master, twelve sequencers and the control bus.
 
 The tile is signed off: a whole `signoff run signoff/axc_tile.toml` on the
 routed tile gave SIGNOFF PASS (run t05, figures in `runs/signoff.csv`). The
-array is not signed off. Its first whole run (run a03) failed hold, slew, IR
-drop and the functional comparison of the rewired scan inputs of `u_tile_0`;
-the rebuilt array of run a04 passes IR drop and the comparison, and misses
-hold by 3.5 ps on five scan-input paths between the top's flops and the slew
-limit on one pin. Those misses stand in `signoff/pending` with their figures,
-and the project's flat checks add two more (below). The RTL is frozen at
-commit fddb503. The figures below come from the runs named in the table
+array is not signed off. Its whole run on the rebuilt array of run a04 gave
+SIGNOFF OPEN, 27 checks passed, with hold 3.5 ps short at FF on five
+scan-input paths between the top's flops and one pin over the slew limit.
+The project's flat checks add the array's `clk` skew at SS, 0.5 ps over its
+limit, and hold at FF on samples into two tiles (-5.6 ps), which only flat
+timing sees (run c03). Every miss stands in `signoff/pending` with its
+figure. The levels were built stage by stage with the make targets below from
+empty folders, the array's last build from its power grid onward on a copy of
+the first (run a04); `make signoff` has not yet been run in one piece on a
+clean checkout. The RTL is frozen at commit fddb503. The figures below come from the runs named in the table
 (records in `runs/`) on that RTL, and from the CI checks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz | tile +5.6 ps setup, +7.3 ps hold after routing and its ECO (sign-off PASS); array setup met, hold -3.5 ps at FF on five paths (open) | t05, a04 |
+| core clock | 1.0 GHz | tile +5.6 ps setup, +7.3 ps hold after routing and its ECO (sign-off PASS); array +131.9 ps setup, hold -3.5 ps at FF on five paths, flat hold -5.6 ps (open) | t05, a04, c03 |
 | ring clock | 200 MHz | tile ring_clk group +53.5 ps routed; array met | t05, a04 |
 | scan shift | 100 MHz | shift mode met at both levels in sign-off but for the array's five hold paths; all nine chains shift through the tile and the whole array | t05, a04, c02, c03 |
 | uncertainty, derates | 30 ps setup, 8 ps hold, 5% | in every SDC, sign-off sdc passes at both levels | t05, a04 |
@@ -37,7 +40,7 @@ commit fddb503. The figures below come from the runs named in the table
 | array signal layers | to M7 | routed to M7, no violation | a04 |
 | clock insertion, skew | 350 ps tile, 595 ps array; 80 and 100 ps | tile at most 210.6 ps, skew 47.4 ps; array flat at most 468.3 ps, skew 100.5 ps at SS (open) | c02, c03 |
 | SLVT share | at most 32% | 10.7% of the tile's cells | t05 |
-| static IR drop | 0.8% tile, 2.2% array | tile 0.35%; array within 2.2% | t05, a04 |
+| static IR drop | 0.8% tile, 2.2% array | tile 0.35%; array 1.54% | t05, a04 |
 | latency | at most 5 cycles | 5 cycles | bench |
 | throughput | one symbol a cycle a port | 1000 symbols per 1,000 cycles | bench |
 | Liberty views | within 10 ps of the extracted tile at SS, TT, FF | 1,008 arcs within 7.4 ps at each corner | c02 |
