@@ -488,6 +488,11 @@ the tile pin and 595 ps from the array root, and a skew of at most 80 ps in a
 tile and 100 ps across the array. The budget is 300 ps inside the tile and
 250 ps in the top, which leaves 45 ps.
 
+The tree builder gives the LMS banks' clock gates a branch of their own. A
+delay stage ahead of each gate's clock pin puts its registers 25 ps after the
+mean of the ungated registers with placement parasitics, which is where the
+routed tile needs them for the LMS update paths.
+
 Power and IR drop
 -----------------
 
