@@ -64,3 +64,7 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_symbols_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+max = 107030

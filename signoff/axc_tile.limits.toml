@@ -29,3 +29,7 @@ top_layer = "M6"
 [[goal]]
 figure = "bench_symbols_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+max = 6570
