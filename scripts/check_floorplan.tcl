@@ -35,6 +35,47 @@ proc open_layout {path} {
   return $chip
 }
 
+# the frozen outlines of the two levels (specification, section Floorplan), in um
+set outlines {
+  axc_tile  {die {0 0 69.120 95.040}  core {0.864 1.080 68.256 93.960}}
+  axc_array {die {0 0 962.064 111.240} core {0.432 0.540 961.632 110.700}}
+}
+
+# the block's die and core against its frozen outline, to the database unit
+proc check_outline {block what} {
+  global outlines
+  set name [$block getName]
+  if {![dict exists $outlines $name]} {
+    fail outline "$what: $name has no frozen outline"
+    return
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set wrong 0
+  foreach {kind rect} [list die [$block getDieArea] core [$block getCoreArea]] {
+    set have [lmap value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] { format %.3f [expr {double($value) / $dbu}] }]
+    set want [lmap value [dict get $outlines $name $kind] { format %.3f $value }]
+    if {$have ne $want} {
+      fail outline "$what: $name $kind is ($have), not its frozen ($want)"
+      incr wrong
+    }
+  }
+  if {!$wrong} {
+    lassign [dict get $outlines $name die] - - width height
+    pass outline [format "%s: %s die %.3f x %.3f um and core as frozen" $what $name $width $height]
+  }
+}
+
+# the array: its outline only, the rest of this check is the tile's
+if {[info exists ::env(CHECK_LEVEL)] && $::env(CHECK_LEVEL) eq "array"} {
+  if {![info exists ::env(CHECK_LAYOUT)] || ![file exists $::env(CHECK_LAYOUT)]} {
+    fail inputs "CHECK_LAYOUT is not set or names no file"
+    exit 1
+  }
+  check_outline [[open_layout $::env(CHECK_LAYOUT)] getBlock] [file tail $::env(CHECK_LAYOUT)]
+  puts "check_floorplan: $failures failures"
+  exit [expr {$failures ? 1 : 0}]
+}
+
 foreach name {CHECK_FLOORPLAN CHECK_LAYOUT CHECK_CONFIG} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
     fail inputs "$name is not set or names no file"
@@ -66,6 +107,7 @@ if {$top eq "M6"} {
 # utilization and aspect at the floorplan
 set chip [open_layout $::env(CHECK_FLOORPLAN)]
 set block [$chip getBlock]
+check_outline $block "floorplan"
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_width [expr {double([$core dx]) / $dbu}]
@@ -98,6 +140,7 @@ if {$core_width <= 0 || $core_height <= 0} {
 # pins of the placed tile
 set chip [open_layout $::env(CHECK_LAYOUT)]
 set block [$chip getBlock]
+check_outline $block [file tail $::env(CHECK_LAYOUT)]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 

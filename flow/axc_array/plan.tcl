@@ -1,4 +1,4 @@
-# array geometry from the size of the tile's abstract, shared by every hook
+# array geometry from the size of the tile's abstract and the frozen die, shared by every hook
 
 namespace eval ::array_plan {
   variable tile_count 12
@@ -29,9 +29,21 @@ namespace eval ::array_plan {
     set tile_y [snap_up $::env(AXC_SOUTH_STRIP) 0.192]
     set pitch [snap_up [expr {$tile_width + $::env(AXC_CHANNEL)}] 0.432]
 
+    # The array's outline is frozen (specification, section Floorplan): derived once at RTL
+    # freeze from the strips, the channel and the frozen tile, it is taken as a fixed figure.
+    variable frozen_tile {69.120 95.040}
+    variable frozen_die {962.064 111.240}
+    lassign $frozen_tile frozen_width frozen_height
+    if {abs($tile_width - $frozen_width) > 1e-3 || abs($tile_height - $frozen_height) > 1e-3} {
+      utl::error FLW 9103 [format "axc_tile is %.3f x %.3f um, not its frozen %.3f x %.3f um" \
+        $tile_width $tile_height $frozen_width $frozen_height]
+    }
+    lassign $frozen_die die_width die_height
     set row_end [expr {$tile_x + ($tile_count - 1) * $pitch + $tile_width}]
-    set die_width [snap_up [expr {$row_end + $::env(AXC_EAST_STRIP)}] 0.432]
-    set die_height [snap_up [expr {$tile_y + $tile_height + $::env(AXC_NORTH_STRIP)}] 0.27]
+    if {$row_end + $::env(AXC_EAST_STRIP) > $die_width + 1e-3
+        || $tile_y + $tile_height + $::env(AXC_NORTH_STRIP) > $die_height + 1e-3} {
+      utl::error FLW 9104 "the row of tiles and its strips do not fit the frozen die"
+    }
 
     set die [lmap value [list 0 0 $die_width $die_height] { format %.3f $value }]
     set core [lmap value [list 0.432 0.54 [expr {$die_width - 0.432}] [expr {$die_height - 0.54}]] { format %.3f $value }]

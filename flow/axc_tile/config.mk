@@ -31,8 +31,7 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
 
 # floorplan
-export AXC_UTILIZATION    = 0.58
-export AXC_ASPECT         = 1.4
+# the outline is frozen in floorplan.tcl (58% starting utilization, 1.4:1, at RTL freeze)
 export PRE_FLOORPLAN_TCL  = $(AXC_ROOT)/flow/axc_tile/floorplan.tcl
 export FOOTPRINT_TCL      = $(AXC_ROOT)/flow/axc_tile/pins.tcl
 export POST_FLOORPLAN_TCL = $(AXC_ROOT)/flow/axc_tile/scan_swap.tcl
