@@ -8,9 +8,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The cells' 320 ps slew limit on every pin, the tiles' pins too: the tile's Liberty views
-# carry no limit on their inputs, so the reset nets to the tiles went unrepaired and reached
-# 1,366 ps at the tiles' input buffers in flat timing (run a05).
+# The specification's 320 ps slew limit on every pin. The tile's views carry it on their
+# inputs too; views without it let the reset nets to the tiles reach 1,366 ps at the tiles'
+# input buffers in flat timing (run a05).
 set_max_transition 320 [current_design]
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -24,20 +24,17 @@ set ring [at_mean_arrival ring_clk]
 set samples [get_ports {smp_data[*] smp_valid[*]}]
 set decisions [get_ports {dec_level[*] dec_soft[*] dec_valid[*]}]
 set_input_delay {*}$core -max 400 $samples
-# The samples and events go straight from the pins to the tiles and sequencers, and after
-# routing their hold at the fast corner fell 28 ps below the post-tree estimate into the
-# tiles with the latest clock (run a03). Repaired to 20 ps beyond the budget, they passed
-# sign-off on the tile's views, but flat timing, which sees the spread of the clock inside
-# the tiles, found them 5.6 ps short at FF (run c03). The flow repairs them to 30 ps beyond.
-# The events go to the top's own flops, whose hold flat timing and sign-off read alike.
-set_input_delay {*}$core -min -30 $samples
+# The samples' hold is repaired on the specification's budget: the tile's views carry the
+# tile's own variation in their hold arcs, so the views and flat timing read hold alike. The
+# one flow margin on every endpoint is HOLD_SLACK_MARGIN.
+set_input_delay {*}$core -min 0 $samples
 set_output_delay {*}$core -max 400 $decisions
 set_output_delay {*}$core -min 0 $decisions
 
 # training events
 set events [get_ports {trn_done[*] trn_restart[*]}]
 set_input_delay {*}$core -max 500 $events
-set_input_delay {*}$core -min -20 $events
+set_input_delay {*}$core -min 0 $events
 
 # host transmit bus
 set_input_delay {*}$core -max 550 [get_ports {host_in[*]}]

@@ -8,9 +8,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The cells' 320 ps slew limit on every pin, the tiles' pins too: the tile's Liberty views
-# carry no limit on their inputs, so the reset nets to the tiles went unrepaired and reached
-# 1,366 ps at the tiles' input buffers in flat timing (run a05).
+# The specification's 320 ps slew limit on every pin. The tile's views carry it on their
+# inputs too; views without it let the reset nets to the tiles reach 1,366 ps at the tiles'
+# input buffers in flat timing (run a05).
 set_max_transition 320 [current_design]
 
 # shift mode, the scan chains shift

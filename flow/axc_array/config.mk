@@ -38,6 +38,8 @@ export CORNERS           = slow fast
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(TILE_LIB_SLOW)
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FAST)
 export SETUP_SLACK_MARGIN = 0
+# one flow hold margin alike on every endpoint: routing took up to 28 ps of hold at FF from the
+# post-tree estimate on the samples (run a03), and the ECO on flat timing closes what is left
 export HOLD_SLACK_MARGIN = 10
 # extracted slews after routing exceeded the 320 ps limit by up to 11% on seven top pins (run a03)
 export SLEW_MARGIN       = 20
