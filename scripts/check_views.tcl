@@ -9,15 +9,31 @@ foreach name {VIEWS_DIR VIEWS_CORNER VIEWS_DB VIEWS_OUT} {
   }
 }
 set corner $::env(VIEWS_CORNER)
-set view $::env(VIEWS_DIR)/axc_tile_$corner.lib
+# with the derates of the specification, the view that carries the tile's variation; without
+# them, the nominal view
+set derate [expr {[info exists ::env(VIEWS_DERATE)] ? $::env(VIEWS_DERATE) : "on"}]
+if {$derate ni {on off}} {
+  puts "FAIL inputs: VIEWS_DERATE is $derate, not on or off"
+  exit 1
+}
+set view $::env(VIEWS_DIR)/axc_tile_$corner[expr {$derate eq "on" ? "" : "_nominal"}].lib
 set wrapper $::env(VIEWS_OUT)/axc_tile_view.v
-set view_timing $::env(VIEWS_OUT)/view_timing_$corner.txt
+set run ${corner}_derate_$derate
+set view_timing $::env(VIEWS_OUT)/view_timing_$run.txt
+set hold_limit 1.0
 
 # the same constraints on the extracted tile and on the view: clocks at the tile pins with no
-# source latency, the project's drivers and loads, and no derate or uncertainty, as the views
-# are written without them; the resets are left out, as the specification bounds them only by
-# a maximum delay with no hold check
+# source latency, the project's drivers and loads, no uncertainty, and the specification's
+# derates on cells and nets or none; the resets are left out, as the specification bounds them
+# only by a maximum delay with no hold check
 proc constrain {propagated} {
+  global derate
+  if {$derate eq "on"} {
+    set_timing_derate -early 0.95 -cell_delay
+    set_timing_derate -late 1.05 -cell_delay
+    set_timing_derate -early 0.95 -net_delay
+    set_timing_derate -late 1.05 -net_delay
+  }
   create_clock -name clk -period 1000 [get_ports clk]
   create_clock -name ring_clk -period 5000 [get_ports ring_clk]
   if {$propagated} { set_propagated_clock [all_clocks] }
@@ -42,7 +58,8 @@ proc endpoint_name {path} {
   return [get_full_name [get_property $path endpoint]]
 }
 
-# slack of every boundary path, in ps: registers to outputs, inputs to registers, inputs to outputs
+# slack of every boundary path, in ps: registers to outputs (latest and earliest), inputs to
+# registers (setup and hold), inputs to outputs
 proc boundary_timing {propagated} {
   set inputs [constrain $propagated]
   set outputs [lmap port [all_outputs] { get_full_name $port }]
@@ -54,8 +71,10 @@ proc boundary_timing {propagated} {
   }
   foreach port [all_outputs] {
     set name [get_full_name $port]
-    foreach path [find_timing_paths -to $port -path_delay max -group_path_count 1 -endpoint_path_count 1] {
-      record "output $name [get_name [get_property $path endpoint_clock]]" $path
+    foreach {side kind} {max output min output_hold} {
+      foreach path [find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+        record "$kind $name [get_name [get_property $path endpoint_clock]]" $path
+      }
     }
   }
 
@@ -124,7 +143,7 @@ source $platform/setRC.tcl
 set spef [expr {[info exists ::env(VIEWS_SPEF)] ? $::env(VIEWS_SPEF) : "[file rootname $::env(VIEWS_DB)].spef"}]
 if {[file exists $spef]} {
   read_spef $spef
-  puts "views: tile [file tail $::env(VIEWS_DB)] at $corner with [file tail $spef]"
+  puts "views: tile [file tail $::env(VIEWS_DB)] at $corner with [file tail $spef], derates $derate, view [file tail $view]"
 } else {
   estimate_parasitics -placement
   fail "inputs: no SPEF $spef, the tile is timed on estimated parasitics"
@@ -156,7 +175,7 @@ puts $file "endmodule"
 close $file
 
 set tile_timing [boundary_timing 1]
-set file [open $::env(VIEWS_OUT)/tile_timing_$corner.txt w]
+set file [open $::env(VIEWS_OUT)/tile_timing_$run.txt w]
 dict for {key slack} $tile_timing { puts $file [list $key $slack] }
 close $file
 file delete $view_timing
@@ -181,7 +200,7 @@ if {[dict size $view_timing_values] == 0 || [dict size $tile_timing] == 0} {
 # the view against the tile, path by path; a slack difference is the error of the arc
 set worst {}
 set compared 0
-set errors [open $::env(VIEWS_OUT)/errors_$corner.txt w]
+set errors [open $::env(VIEWS_OUT)/errors_$run.txt w]
 foreach key [lsort -unique [concat [dict keys $tile_timing] [dict keys $view_timing_values]]] {
   if {![dict exists $view_timing_values $key]} {
     fail "arc $corner $key: timed on the tile, missing from the view"
@@ -199,27 +218,36 @@ foreach key [lsort -unique [concat [dict keys $tile_timing] [dict keys $view_tim
   }
   incr compared
   set kind [lindex $key 0]
+  # a positive error is a view more pessimistic than the tile, a negative one more optimistic
   set error [expr {$tile - $model}]
   puts $errors [format "%s %.3f" [join $key :] $error]
-  if {![dict exists $worst $kind] || abs($error) > abs([lindex [dict get $worst $kind] 0])} {
-    dict set worst $kind [list $error [lindex $key 1] [lindex $key 2]]
+  foreach {bound test} {high {$error > [lindex [dict get $worst $kind high] 0]} low {$error < [lindex [dict get $worst $kind low] 0]}} {
+    if {![dict exists $worst $kind $bound] || [expr $test]} {
+      dict set worst $kind $bound [list $error [lindex $key 1] [lindex $key 2]]
+    }
   }
   if {abs($error) > $limit} {
-    fail [format "arc %s %s: view %.1f ps %s than the tile" $corner $key [expr {abs($error)}] \
+    fail [format "arc %s %s: view %.1f ps %s than the tile" $run $key [expr {abs($error)}] \
       [expr {$error > 0 ? "more pessimistic" : "more optimistic"}]]
+  } elseif {$kind in {hold output_hold} && $error < -$hold_limit} {
+    fail [format "hold %s %s: view %.1f ps more optimistic than the tile, over %.1f ps" $run $key \
+      [expr {-$error}] $hold_limit]
   }
 }
 close $errors
-foreach kind {setup hold output through} {
+foreach kind {setup hold output output_hold through} {
   if {[dict exists $worst $kind]} {
-    lassign [dict get $worst $kind] error port other
-    puts [format "views %s %s: worst error %.1f ps at %s %s" $corner $kind $error $port $other]
+    lassign [dict get $worst $kind high] high high_port high_other
+    lassign [dict get $worst $kind low] low low_port low_other
+    puts [format "views %s %s: error %+.1f ps (%s %s) to %+.1f ps (%s %s)%s" $run $kind \
+      $low $low_port $low_other $high $high_port $high_other \
+      [expr {$kind in {hold output_hold} ? ($low < 0 ? ", optimistic at worst" : ", never optimistic") : ""}]]
   } else {
-    puts "views $corner $kind: no such path"
+    puts "views $run $kind: no such path"
   }
 }
 if {[info exists ::failures]} {
-  puts "VIEWS FAIL: $::failures arcs or inputs of [file tail $view], $compared compared"
+  puts "VIEWS FAIL: $::failures arcs or inputs of [file tail $view], derates $derate, $compared compared"
   exit 1
 }
-puts "VIEWS PASS: $compared arcs of [file tail $view] within $limit ps of the tile"
+puts "VIEWS PASS: $compared arcs of [file tail $view] within $limit ps of the tile, derates $derate, hold never more than $hold_limit ps optimistic"

@@ -63,17 +63,28 @@ check-flat: flat-netlists
 			|| { tail -n 20 $(FLAT_OUT)/flat_$${mode}_$$corner.log; status=1; }; \
 	done; done; exit $$status
 
-# the tile's views against the extracted tile, path by path
+# the tile's views against the extracted tile, path by path, at each corner with the
+# specification's derates (the views that carry the tile's variation) and without them (the
+# nominal views), the six sessions side by side
+VIEWS_RUNS := $(foreach corner,slow typical fast,$(corner):on $(corner):off)
 check-views:
+	rm -rf $(SIGNOFF_CHECK_OUT)/views
 	mkdir -p $(SIGNOFF_CHECK_OUT)/views
-	@status=0; for corner in slow typical fast; do \
-		$(SIGNOFF_CHECK_ENV) VIEWS_DIR=$(TILE_ABSTRACT) VIEWS_CORNER=$$corner VIEWS_DB=$(TILE_RESULTS)/$(VIEWS_STAGE).odb \
-			VIEWS_OUT=$(SIGNOFF_CHECK_OUT)/views \
-			$(SIGNOFF_SESSION) $(ROOT)/scripts/check_views.tcl > $(SIGNOFF_CHECK_OUT)/views/views_$$corner.log 2>&1 || status=1; \
-		grep -E '^(views |VIEWS)' $(SIGNOFF_CHECK_OUT)/views/views_$$corner.log \
-			|| { tail -n 20 $(SIGNOFF_CHECK_OUT)/views/views_$$corner.log; status=1; }; \
-		grep -c '^FAIL' $(SIGNOFF_CHECK_OUT)/views/views_$$corner.log | sed 's/^/failures: /'; \
-		grep -m 10 '^FAIL' $(SIGNOFF_CHECK_OUT)/views/views_$$corner.log || true; \
+	@for run in $(VIEWS_RUNS); do \
+		IFS=: read -r corner derate <<< "$$run"; \
+		mkdir -p $(SIGNOFF_CHECK_OUT)/views/$${corner}_$$derate; \
+		$(SIGNOFF_CHECK_ENV) VIEWS_DIR=$(TILE_ABSTRACT) VIEWS_CORNER=$$corner VIEWS_DERATE=$$derate \
+			VIEWS_DB=$(TILE_RESULTS)/$(VIEWS_STAGE).odb VIEWS_OUT=$(SIGNOFF_CHECK_OUT)/views/$${corner}_$$derate \
+			$(OPENROAD) -threads 2 -no_init -exit $(ROOT)/scripts/check_views.tcl \
+			> $(SIGNOFF_CHECK_OUT)/views/views_$${corner}_$$derate.log 2>&1 & \
+	done; wait
+	@status=0; for run in $(VIEWS_RUNS); do \
+		IFS=: read -r corner derate <<< "$$run"; \
+		log=$(SIGNOFF_CHECK_OUT)/views/views_$${corner}_$$derate.log; \
+		grep -E '^(views |VIEWS)' $$log || { tail -n 20 $$log; status=1; }; \
+		grep -q '^VIEWS PASS' $$log || status=1; \
+		grep -c '^FAIL' $$log | sed 's/^/failures: /'; \
+		grep -m 10 '^FAIL' $$log || true; \
 	done; exit $$status
 
 # one clk register behind five buffers: the tile's clk skew alone must fail
@@ -93,35 +104,56 @@ test-check-clock-tile:
 	@grep -E '^(tile |FAIL)' $(SIGNOFF_CHECK_OUT)/clock_delay/check.log
 	@echo "delay chain: refused as expected"
 
-# the slow view with dec_valid's clock-to-output arcs 20 ps late: that arc must fail, 20 ps
-# further off than with the view as written, and every other arc must keep its error
+# Two bad views, each checked against the view as written:
+# - the slow view with dec_valid's clock-to-output arcs 20 ps late, with the derates: that arc
+#   must fail, 20 ps more pessimistic than the view as written (and its earliest arc 20 ps more
+#   optimistic), and every other arc must keep its error;
+# - the fast view with smp_data[0]'s hold arcs 8 ps short, with the derates: within 10 ps of the
+#   tile, but optimistic on hold, so it must fail as optimistic on hold, and on that input alone.
 VIEWS_CASE := $(SIGNOFF_CHECK_OUT)/views_raised
+VIEWS_CASES := raised:slow:dec_valid:delay:20 short_hold:fast:smp_data[0]:hold:-8
 test-check-views:
 	rm -rf $(VIEWS_CASE)
-	mkdir -p $(VIEWS_CASE)/written $(VIEWS_CASE)/raised
-	cp $(TILE_ABSTRACT)/axc_tile_slow.lib $(VIEWS_CASE)/written/
-	tclsh $(ROOT)/tests/cases/views_raise_arc.tcl $(TILE_ABSTRACT)/axc_tile_slow.lib \
-		$(VIEWS_CASE)/raised/axc_tile_slow.lib dec_valid 20
-	@for view in written raised; do \
-		$(SIGNOFF_CHECK_ENV) VIEWS_DIR=$(VIEWS_CASE)/$$view VIEWS_CORNER=slow \
-			VIEWS_DB=$(TILE_RESULTS)/$(VIEWS_STAGE).odb VIEWS_OUT=$(VIEWS_CASE)/$$view \
-			$(SIGNOFF_SESSION) $(ROOT)/scripts/check_views.tcl > $(VIEWS_CASE)/$$view/check.log 2>&1; \
-		echo $$? > $(VIEWS_CASE)/$$view/status; \
+	@for case in $(VIEWS_CASES); do \
+		IFS=: read -r name corner pin kind change <<< "$$case"; \
+		mkdir -p $(VIEWS_CASE)/$$name/written $(VIEWS_CASE)/$$name/bad; \
+		cp $(TILE_ABSTRACT)/axc_tile_$$corner.lib $(VIEWS_CASE)/$$name/written/; \
+		tclsh $(ROOT)/tests/cases/views_raise_arc.tcl $(TILE_ABSTRACT)/axc_tile_$$corner.lib \
+			$(VIEWS_CASE)/$$name/bad/axc_tile_$$corner.lib $$pin $$change $$kind || exit 1; \
+		for view in written bad; do \
+			$(SIGNOFF_CHECK_ENV) VIEWS_DIR=$(VIEWS_CASE)/$$name/$$view VIEWS_CORNER=$$corner VIEWS_DERATE=on \
+				VIEWS_DB=$(TILE_RESULTS)/$(VIEWS_STAGE).odb VIEWS_OUT=$(VIEWS_CASE)/$$name/$$view \
+				$(OPENROAD) -threads 2 -no_init -exit $(ROOT)/scripts/check_views.tcl > $(VIEWS_CASE)/$$name/$$view/check.log 2>&1; \
+			echo $$? > $(VIEWS_CASE)/$$name/$$view/status & \
+		done; \
+	done; wait
+	@for case in $(VIEWS_CASES); do \
+		IFS=: read -r name corner pin kind change <<< "$$case"; \
+		dir=$(VIEWS_CASE)/$$name; \
+		if [ "$$(cat $$dir/written/status)" != 0 ]; then \
+			echo "$$name: the view as written failed"; grep '^FAIL' $$dir/written/check.log | head; exit 1; \
+		fi; \
+		if [ "$$(cat $$dir/bad/status)" = 0 ]; then \
+			echo "$$name: passed the views check"; grep -E '^(views |VIEWS)' $$dir/bad/check.log; exit 1; \
+		fi; \
+		case $$kind in \
+			delay) key="output:$$pin:clk"; key2="output_hold:$$pin:clk"; message="FAIL arc $${corner}_derate_on output $$pin clk: view";; \
+			hold) key="hold:$$pin:clk"; key2=none; message="FAIL hold $${corner}_derate_on hold $$pin clk: view";; \
+		esac; \
+		grep -F -e "$$message" $$dir/bad/check.log || { \
+			echo "$$name: refused, but not for $$pin"; grep '^FAIL' $$dir/bad/check.log | head; exit 1; }; \
+		awk -v key="$$key" -v key2="$$key2" -v change="$$change" -v name="$$name" 'NR == FNR { written[$$1] = $$2; next } \
+			!($$1 in written) { print name ": " $$1 " only with the bad view"; bad = 1; next } \
+			{ moved = $$2 - written[$$1] } \
+			$$1 == key { found = 1; printf "%s: %s %+.1f ps\n", name, key, moved; \
+				if (moved - change > 5 || moved - change < -5) bad = 1; next } \
+			$$1 == key2 { printf "%s: %s %+.1f ps\n", name, key2, moved; \
+				if (moved + change > 5 || moved + change < -5) bad = 1; next } \
+			moved > 0.5 || moved < -0.5 { print name ": " $$1 " moved by " moved " ps"; bad = 1 } \
+			END { exit bad || !found }' $$dir/written/errors_$${corner}_derate_on.txt $$dir/bad/errors_$${corner}_derate_on.txt || { \
+			echo "$$name: refused, but not for the arc of $$pin alone"; exit 1; }; \
+		echo "$$name: refused as expected"; \
 	done
-	@if [ "$$(cat $(VIEWS_CASE)/raised/status)" = 0 ]; then \
-		echo "raised arc: passed the views check"; cat $(VIEWS_CASE)/raised/check.log; exit 1; \
-	fi
-	@grep '^FAIL arc slow output dec_valid clk: view [0-9.]* ps more pessimistic' $(VIEWS_CASE)/raised/check.log || { \
-		echo "raised arc: refused, but not for the arc of dec_valid"; cat $(VIEWS_CASE)/raised/check.log; exit 1; }
-	@awk 'NR == FNR { written[$$1] = $$2; next } \
-		!($$1 in written) { print "raised arc: " $$1 " only with the raised view"; bad = 1; next } \
-		{ change = $$2 - written[$$1] } \
-		$$1 == "output:dec_valid:clk" { found = 1; printf "raised arc: dec_valid %.1f ps further off\n", change; \
-			if (change < 15 || change > 25) bad = 1; next } \
-		change > 0.5 || change < -0.5 { print "raised arc: " $$1 " moved by " change " ps"; bad = 1 } \
-		END { exit bad || !found }' $(VIEWS_CASE)/written/errors_slow.txt $(VIEWS_CASE)/raised/errors_slow.txt || { \
-		echo "raised arc: refused, but not for the arc of dec_valid alone"; exit 1; }
-	@echo "raised arc: refused as expected"
 
 # the tile with the same delay chain under all twelve instances: the array's clk skew must
 # fail; the chain's new nets are in no SPEF, so a failure for their parasitics is allowed too
