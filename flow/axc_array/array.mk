@@ -15,8 +15,10 @@ ARRAY_WORK := $(abspath $(BUILD))/axc_array
 ARRAY_RESULTS := $(ARRAY_WORK)/results/asap7/axc_array/base
 ARRAY_OUT := $(ARRAY_WORK)/out
 
-# the platform sets its own list with '=', so the flops without a scan twin are barred here
-ARRAY_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# the platform sets its own list with '=', so the flops without a scan twin are barred here;
+# synthesis maps no flop to a scan flop, and after the scan swap repair may size scan flops
+ARRAY_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ARRAY_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 
 ARRAY_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ARRAY_ROOT)/flow/axc_array/config.mk \
@@ -41,7 +43,7 @@ $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST):
 	@echo "$@ is missing: write the tile's views first (make tile-abstract)" >&2; exit 1
 
 synth-array: $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
-	$(ARRAY_FLOW) synth
+	$(ARRAY_FLOW) DONT_USE_CELLS="$(ARRAY_SYNTH_DONT_USE)" synth
 
 floorplan-array: synth-array
 	$(ARRAY_FLOW) floorplan
