@@ -24,5 +24,6 @@ signoff-levels:
 signoff-checks:
 	$(MAKE) --no-print-directory -k check-reset-x \
 		check-scan-shift check-vt-share check-floorplan CHECK_STAGE=6_final LAYOUT_STAGE=6_final \
+		check-floorplan-array test-check-floorplan-array \
 		check-scan-shift-array check-clock-tile check-clock-array check-flat check-views \
 		test-check-scan-shift-array test-check-clock-tile test-check-views test-check-flat
