@@ -162,3 +162,53 @@ Later cases
        acknowledge (status 1 required), and reads timed 13 or 14 cycles and
        23 cycles after the local reset ends (status 1, then status 0 with the
        exact value)
+
+Findings from the closing runs
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - A top timed with the tile's views at the specification's derates
+       reads hold up to 12.1 ps and setup up to 31.3 ps better than the
+       extracted tile at SS, since the derates scale the views' delay arcs
+       but not their setup and hold arcs. The array made up for it with hold
+       budgets 30 ps and 20 ps beyond the specification's on the samples and
+       events.
+     - high
+     - The views for timing at the derates carry the tile's own variation in
+       their check arcs, and nominal views serve timing without derates.
+       Both carry the 320 ps slew limit on inputs and the capacitance limit
+       on outputs. The array's flow SDC is back on the specification's hold
+       budgets.
+     - the views check at SS, TT and FF with and without the derates, and
+       its hold-optimism bad case (run c04)
+   * - C2
+     - The views give each output one clock-to-output arc, from the latest
+       path, which a top also takes for the earliest. The earliest path of
+       the same register is up to 21.8 ps shorter at SS, so hold on the
+       chained buses between tiles reads optimistic.
+     - high
+     - Each output has a second arc for its earliest path.
+     - the views check on the earliest path of every output (run c04)
+   * - C3
+     - The scan flops stayed in the don't-use list after the scan swap, so
+       no repair could size a scan flop on a slow path.
+     - low
+     - Scan flops are barred only in synthesis; repair and the ECOs may size
+       them after the swap.
+     - the tile's setup after routing, with the worst path
+   * - C4
+     - The floorplan scripts computed each outline from the netlist, so a
+       netlist change moved the die, and the array's plan with it.
+     - medium
+     - Both outlines are frozen as the figures derived at RTL freeze, and the
+       floorplan check refuses any other die or core at either level.
+     - the floorplan check at both levels and its two outline bad cases

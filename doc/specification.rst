@@ -446,13 +446,15 @@ the clock latency ignored, also with no hold check.
 Floorplan
 ---------
 
-The tile's core is its cell area after the scan swap divided by 0.58, with a
-height 1.4 times its width. The floorplan script counts the synthesized cells
-with every flop taken as ``SDFHx1``, and snaps the width to 0.432 um (eight
-sites, nine M5 tracks) and the height to 2.16 um (eight rows, 45 M4 tracks).
-At two lags the cell area is 3,503.7 um2, which gives a core of 65.232 um by
-92.880 um (57.83% utilization, 1.424:1) and a die of 66.960 um by 95.040 um
-with margins of 0.864 um and 1.08 um.
+The outline of each level is frozen. It was derived once, at RTL freeze, and
+the floorplan scripts take it as fixed figures. The tile's core is its cell
+area after the scan swap divided by 0.58, with a height 1.4 times its width,
+the width snapped to 0.432 um (eight sites, nine M5 tracks) and the height to
+2.16 um (eight rows, 45 M4 tracks). With every flop counted as ``SDFHx1`` the
+frozen RTL has 3,620.9 um2 of cells, which gives a core of 67.392 um by
+92.880 um (57.85% utilization, 1.378:1) and, with margins of 0.864 um and
+1.08 um, a die of 69.120 um by 95.040 um (6,569.2 um2). The floorplan check
+refuses any other die or core at either level.
 
 Samples, clocks, resets and ``scan_en`` enter at the south edge on M5, with the
 clocks at the middle, and decisions leave at the north edge on M5. S0 therefore
@@ -467,11 +469,12 @@ in pairs at a 5.4 um pitch, and the tile's supply pins are its M6 straps.
 The array is one row of twelve tiles at the same y and orientation. Tile
 corners lie on 0.432 um in x and 0.192 um in y, so every tile pin falls on the
 array's tracks. The pitch is the tile width plus at least 8 um, rounded up to
-0.432 um, which gives 75.168 um and channels of 8.208 um at two lags. A west
-region of 35 um holds the ring master and the control-bus source, a south strip
-of 12 um the clock trunks, the training-event wires and each port's sequencer
-under its tile, and strips of 6.5 um east and 4 um north the rest of the pins.
-The die is 936.144 um by 111.240 um. The channels carry no rows, so the
+0.432 um, which gives 77.328 um and channels of 8.208 um. A west region of
+35 um holds the ring master and the control-bus source, a south strip of 12 um
+the clock trunks, the training-event wires and each port's sequencer under its
+tile, and strips of 6.5 um east and 4 um north the rest of the pins. The first
+tile's corner is at (35.424, 12.096) um. The frozen die is 962.064 um by
+111.240 um (107,020 um2), with its core 0.432 um and 0.540 um inside. The channels carry no rows, so the
 chained wires cross them without supply shapes on M1 to M6. Signals route up
 to M7. The array's grid adds M7 straps of 0.544 um at 10.8 um over tiles and
 channels, joined to the tiles' M6 pins, and M8 and M9 straps of 1.6 um above.
@@ -529,23 +532,47 @@ clock's skew is over 97 ps, and slows top cells on paths with less than 3 ps
 of hold at FF where their setup margin allows.
 
 Every pin of the array, the tiles' inputs included, is held to the cells'
-320 ps slew limit by the array's SDC, since the tile's Liberty views carry no
-limit on their inputs.
+320 ps slew limit. The array's SDC sets it on every pin, and the tile's views
+carry it on their inputs.
+
+Synthesis maps no flop to a scan flop. After the scan swap, repair and the
+ECOs may size scan flops (``SDFHx1`` to ``SDFHx4``); the negative-edge scan
+flops stay barred.
 
 Hand-off views
 --------------
 
-The tile is handed to integration as its abstract (LEF) and Liberty views at
-the SS, TT and FF corners, each written in an OpenROAD session of its own from
-an SDC without a driving cell. Every boundary path of a view (input to
-register setup and hold, register to output) must lie within 10 ps of the same
-path timed on the extracted tile at that corner.
+The tile is handed to integration as its abstract (LEF) and two sets of
+Liberty views at the SS, TT and FF corners, each written in an OpenROAD session
+of its own from an SDC without a driving cell.
+
+``axc_tile_<corner>.lib`` is the view for timing at the specification's
+derates. A top's derates scale a view's delay arcs as they scale the tile's own
+paths, but they leave its setup and hold arcs alone, and those lump the tile's
+clock tree with its data paths. Each check arc is therefore moved by the slack
+that its boundary path loses in the tile when the derates are applied (at most
+25.4 ps at SS, on ``scan_en``, in the views of run s01). With the derates off
+this view is pessimistic by as much. ``axc_tile_<corner>_nominal.lib`` keeps
+the tile's nominal check arcs, for timing without derates.
+
+Both sets carry the 320 ps slew limit on every input and on every output the
+driving cell's capacitance limit less the tile's own load. Each output has a
+second clock-to-output arc for its earliest path, since the model writer takes
+the latest path for both and the earliest path of the same register was up to
+21.8 ps shorter at SS (smaller slews in the early analysis). The second arc
+carries an SDF condition only so that readers keep it apart from the first.
+
+Every boundary path of a view (input to register setup and hold, register to
+output at its latest and earliest) must lie within 10 ps of the same path timed
+on the extracted tile at that corner, the first set with the derates and the
+nominal set without, and no view may be more than 1 ps optimistic on hold.
 
 Scan
 ----
 
-Every flop except the reset synchronizer flops is a scan flop (``SDFHx1``,
-whose ``QN`` output inverts the chain). Each tile has nine chains, eight on
+Every flop except the reset synchronizer flops is a scan flop (``SDFH``,
+whose ``QN`` output inverts the chain), swapped in as ``SDFHx1`` and sized
+later by repair. Each tile has nine chains, eight on
 ``clk`` and one on ``ring_clk``, stitched by location. No chain ends on the
 first stage of a synchronizer. The array's chains run through the tiles from
 west to east and are headed by the top's own flops. The RTL declares
