@@ -74,13 +74,23 @@ done
 grep -q 'altos_dff u_altos_dff (' "$out/cells/SEQ_L.v" || fail "flop primitive in the SEQ model not found"
 
 # The tile is built once as its own model and used twelve times; flattened, the array takes
-# Verilator about a quarter of an hour.
+# Verilator about a quarter of an hour. Verilator's makefile for the hierarchy names the
+# tile's wrapper and makefile as two targets of one rule, which a parallel make may run
+# twice at once into one folder, so the tile is verilated alone before the parallel build.
+# Neither make sees the flags of a make that runs this check.
 printf '`verilator_config\nhier_block -module "axc_tile"\n' > "$out/tile.vlt"
-run "$out/compile.log" verilator --binary --timing --hierarchical -j 4 \
+run "$out/compile.log" verilator --cc --exe --main --timing --hierarchical -j 4 \
     --top-module axc_scan_shift_array_tb -Mdir "$out/obj" -I"$out" -D_udp_def_altos_dff_ \
     -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-PINMISSING -Wno-UNOPTFLAT \
     "$out/tile.vlt" "$root/tb/axc_scan_shift_array_tb.v" "$out/axc_array.v" "$out/tile/axc_tile.v" "${cells[@]}" \
     || { grep -A 3 '^%' "$out/compile.log" | head -n 20; fail "netlists did not compile, see $out/compile.log"; }
+hier="$out/obj/Vaxc_scan_shift_array_tb_hier.mk"
+[ -f "$hier" ] || fail "Verilator wrote no makefile for the hierarchy, see $out/compile.log"
+run "$out/verilate_tile.log" env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C "$out/obj" -f "$hier" Vaxc_tile/Vaxc_tile.mk \
+    || { tail -n 20 "$out/verilate_tile.log"; fail "the tile's model was not verilated, see $out/verilate_tile.log"; }
+run "$out/build.log" env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C "$out/obj" -f "$hier" -j 4 hier_build \
+    || { grep -E 'rror' "$out/build.log" | head -n 20; fail "the models did not build, see $out/build.log"; }
+[ -x "$out/obj/Vaxc_scan_shift_array_tb" ] || fail "no simulation binary after the build, see $out/build.log"
 
 # simulation
 run "$out/sim.log" "$out/obj/Vaxc_scan_shift_array_tb"
