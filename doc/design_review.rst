@@ -31,7 +31,9 @@ Findings on the plan
        select is inside the loop's timing budget.
      - testbench runs ``line`` (four in five), ``gaps`` (two seeds) and
        ``vectors`` (model vectors offered with gaps), all checked symbol by
-       symbol against the reference models
+       symbol against the reference models. Project fault
+       ``r1_lag_two_select`` in the tile's sign-off configuration, caught by
+       the bench's ``line`` run
    * - R2
      - The sample joins the carry-save tree before the prediction is
        truncated, which gives floor(x - p) where x - floor(p) is required.
@@ -62,7 +64,9 @@ Findings on the plan
        each reset pin stays low for at least two edges of its clock.
      - sign-off gatesim from random starts and all ones; the four-state
        reset simulation; the ``core_reset`` run, with a reset at every phase
-       of the line pattern
+       of the line pattern. Project fault ``r4_bank_gate_without_reset`` in
+       the array's sign-off configuration, caught by the four-state reset
+       simulation
    * - R5
      - A ring read is in its handshake when ``rst_n`` alone falls. The core's
        reset clears the held word and the acknowledge, so the node can load a
@@ -144,7 +148,9 @@ Later cases
        the next reply. The west port's rule is stated in the interface
        description.
      - the ``ring`` run (a second request before the reply is dropped and
-       flagged, and the next reply carries ``overrun``)
+       flagged, and the next reply carries ``overrun``). Project fault
+       ``s1_second_outstanding_request`` in the array's sign-off
+       configuration, caught by the bench's ``ring`` run
    * - S2
      - ``rst_n`` may be low for two ``clk`` edges, about 2 ns, while the node
        samples the core's state every 5 ns, so a short core reset can pass
@@ -161,7 +167,8 @@ Later cases
        read; on every tile a reset that falls while the node waits for the
        acknowledge (status 1 required), and reads timed 13 or 14 cycles and
        23 cycles after the local reset ends (status 1, then status 0 with the
-       exact value)
+       exact value). Project fault ``s2_unseen_core_reset`` in the tile's
+       sign-off configuration, caught by the bench's ``core_reset`` run
 
 Findings from the closing runs
 ------------------------------

@@ -91,3 +91,16 @@ reason = "asynchronous resets at the pins, released through the top's own reset 
 module = "axc_ring_node"
 text = ["default: begin"]
 reason = "the state register only ever holds the six encoded states, so no input reaches the default arm"
+
+[[fault]]
+name = "s1_second_outstanding_request"
+patch = "tests/cases/s1_second_outstanding_request.patch"
+fails = "bench:run/test=ring"
+
+# gatesim would need the patched RTL synthesised and laid out again, so the four-state reset
+# simulation, which reads the RTL, judges this one
+[[fault]]
+name = "r4_bank_gate_without_reset"
+patch = "tests/cases/reset_x_gate_without_reset.patch"
+command = "make check-reset-x"
+says = "unknown dec_level"

@@ -121,3 +121,13 @@ reason = "address, write flag and write data held by the node from before the re
 module = "axc_ring_node"
 text = ["default: begin"]
 reason = "the state register only ever holds the six encoded states, so no input reaches the default arm"
+
+[[fault]]
+name = "r1_lag_two_select"
+patch = "tests/cases/r1_lag_two_select.patch"
+fails = "bench:run/test=line"
+
+[[fault]]
+name = "s2_unseen_core_reset"
+patch = "tests/cases/s2_unseen_core_reset.patch"
+fails = "bench:run/test=core_reset"
