@@ -131,3 +131,12 @@ fails = "bench:run/test=line"
 name = "s2_unseen_core_reset"
 patch = "tests/cases/s2_unseen_core_reset.patch"
 fails = "bench:run/test=core_reset"
+
+# the committed hand-off views are the ones that the flow writes
+[[rebuilt]]
+committed = "views/axc_tile/*.lib"
+built = "build/abstract/axc_tile/*.lib"
+
+[[rebuilt]]
+committed = "views/axc_tile/axc_tile.lef"
+built = "build/abstract/axc_tile/axc_tile.lef"
