@@ -23,4 +23,7 @@ a05    array   clock tree        not repaired  -        -3.9      -          -  
 a06    array   clock tree        +30.6         0        +10.0     -          -     107,020
 a07    array   detailed route    stopped       -        -         0          36    107,020
 a09    array   routed, sign-off  +135.2        0        +10.8     0          0     107,020
+c04    tile    views check       -             -        -         -          -     6,259
+t06    tile    routed, slack     +5.5          0        +6.8      0          0     6,259
+a10    array   routed, slack     +149.6        0        +7.2      0          0     107,020
 ====== ======= ================= ============= ======== ========= ========== ===== ================
