@@ -196,7 +196,9 @@ Findings from the closing runs
        on outputs. The array's flow SDC is back on the specification's hold
        budgets.
      - the views check at SS, TT and FF with and without the derates, and
-       its hold-optimism bad case (run c04)
+       its hold-optimism bad case (runs c04 and t06); the array's hold on the
+       specification's budgets, +7.2 ps in sign-off and +6.4 ps flat at FF
+       (run a10)
    * - C2
      - The views give each output one clock-to-output arc, from the latest
        path, which a top also takes for the earliest. The earliest path of
@@ -204,14 +206,16 @@ Findings from the closing runs
        chained buses between tiles reads optimistic.
      - high
      - Each output has a second arc for its earliest path.
-     - the views check on the earliest path of every output (run c04)
+     - the views check on the earliest path of every output (runs c04 and
+       t06)
    * - C3
      - The scan flops stayed in the don't-use list after the scan swap, so
        no repair could size a scan flop on a slow path.
      - low
      - Scan flops are barred only in synthesis; repair and the ECOs may size
        them after the swap.
-     - the tile's setup after routing, with the worst path
+     - the tile's setup after routing, with the worst path: +5.5 ps at SS
+       with 62 scan flops sized, against +5.6 ps (run t06)
    * - C4
      - The floorplan scripts computed each outline from the netlist, so a
        netlist change moved the die, and the array's plan with it.
@@ -219,3 +223,4 @@ Findings from the closing runs
      - Both outlines are frozen as the figures derived at RTL freeze, and the
        floorplan check refuses any other die or core at either level.
      - the floorplan check at both levels and its two outline bad cases
+       (runs t06 and a10)

@@ -551,7 +551,7 @@ derates. A top's derates scale a view's delay arcs as they scale the tile's own
 paths, but they leave its setup and hold arcs alone, and those lump the tile's
 clock tree with its data paths. Each check arc is therefore moved by the slack
 that its boundary path loses in the tile when the derates are applied (at most
-25.4 ps at SS, on ``scan_en``, in the views of run s01). With the derates off
+24.5 ps at SS, on ``ring_in[16]``, in the views of run t06). With the derates off
 this view is pessimistic by as much. ``axc_tile_<corner>_nominal.lib`` keeps
 the tile's nominal check arcs, for timing without derates.
 
@@ -559,7 +559,7 @@ Both sets carry the 320 ps slew limit on every input and on every output the
 driving cell's capacitance limit less the tile's own load. Each output has a
 second clock-to-output arc for its earliest path, since the model writer takes
 the latest path for both and the earliest path of the same register was up to
-21.8 ps shorter at SS (smaller slews in the early analysis). The second arc
+21.0 ps shorter at SS in run t06 (smaller slews in the early analysis). The second arc
 carries an SDF condition only so that readers keep it apart from the first.
 
 Every boundary path of a view (input to register setup and hold, register to

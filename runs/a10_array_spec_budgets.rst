@@ -34,12 +34,14 @@ flow final, setup SS     +130.0 ps         +118.4 ps
 flow final, hold FF      +3.4 ps           +7.7 ps
 sign-off, setup SS       +135.2 ps         +149.6 ps
 sign-off, hold FF        +10.8 ps          +7.2 ps
-flat, hold FF (func)     +7.9 ps           +5.8 ps
+flat, hold FF (func)     +7.9 ps           +6.4 ps
 flat, hold FF (shift)    +8.3 ps           +3.6 ps
 hold buffers             1,267             196
 ======================== ================= =================
 
 Sign-off's figures come from ``signoff run --only slack,clocks,electrical``
-on this database, which passed all three groups. The flow's setup figure times
+on this database, which passed all three groups, and the flat figures from
+``make -k signoff-checks`` on it, in which every project check and every bad
+case passed. The flow's setup figure times
 the shift paths at the ``clk`` period, because ``scan_en`` is left free in the
 flow SDC, so it lies below sign-off's.
