@@ -252,3 +252,4 @@ clean-tile:
 -include flow/common/checks.mk
 -include flow/common/signoff.mk
 -include flow/common/signoff_checks.mk
+-include flow/common/handoff.mk

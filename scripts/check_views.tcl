@@ -2,22 +2,32 @@ set ::clock_tree_procs_only 1
 source [file join [file dirname [info script]] check_clock_tree.tcl]
 set limit 10.0
 
-foreach name {VIEWS_DIR VIEWS_CORNER VIEWS_DB VIEWS_OUT} {
+# the tile is timed on its routed database in OpenROAD, the array on the netlists of the top
+# and its twelve tiles in OpenSTA
+set level [expr {[info exists ::env(VIEWS_LEVEL)] ? $::env(VIEWS_LEVEL) : "tile"}]
+if {$level ni {tile array}} {
+  puts "FAIL inputs: VIEWS_LEVEL is $level, not tile or array"
+  exit 1
+}
+set sources [dict get {tile VIEWS_DB array {FLAT_ARRAY_V FLAT_TILE_V FLAT_ARRAY_SPEF FLAT_TILE_SPEF}} $level]
+foreach name [list VIEWS_DIR VIEWS_CORNER {*}$sources VIEWS_OUT] {
   if {![info exists ::env($name)]} {
     puts "FAIL inputs: $name is not set"
     exit 1
   }
 }
 set corner $::env(VIEWS_CORNER)
-# with the derates of the specification, the view that carries the tile's variation; without
+# with the derates of the specification, the view that carries the block's variation; without
 # them, the nominal view
 set derate [expr {[info exists ::env(VIEWS_DERATE)] ? $::env(VIEWS_DERATE) : "on"}]
 if {$derate ni {on off}} {
   puts "FAIL inputs: VIEWS_DERATE is $derate, not on or off"
   exit 1
 }
-set view $::env(VIEWS_DIR)/axc_tile_$corner[expr {$derate eq "on" ? "" : "_nominal"}].lib
-set wrapper $::env(VIEWS_OUT)/axc_tile_view.v
+set cell axc_$level
+set view $::env(VIEWS_DIR)/${cell}_$corner[expr {$derate eq "on" ? "" : "_nominal"}].lib
+set wrapper $::env(VIEWS_OUT)/${cell}_view.v
+set against [dict get {tile "the tile" array "the flat array"} $level]
 set run ${corner}_derate_$derate
 set view_timing $::env(VIEWS_OUT)/view_timing_$run.txt
 set hold_limit 1.0
@@ -105,13 +115,13 @@ proc boundary_timing {propagated} {
   return $timing
 }
 
-# the view inside a wrapper with the tile's ports, in an OpenSTA session of its own, as
+# the view inside a wrapper with the block's ports, in an OpenSTA session of its own, as
 # OpenROAD links no netlist without a technology
 if {[info exists ::env(VIEWS_SIDE)]} {
   foreach file [corner_libs $corner] { read_liberty $file }
   read_liberty $view
   read_verilog $wrapper
-  link_design axc_tile_view
+  link_design ${cell}_view
   set timing [boundary_timing 1]
   set file [open $view_timing w]
   dict for {key slack} $timing { puts $file [list $key $slack] }
@@ -119,7 +129,8 @@ if {[info exists ::env(VIEWS_SIDE)]} {
   exit 0
 }
 
-foreach file [list $view $::env(VIEWS_DB)] {
+set layout_files [expr {$level eq "tile" ? [list $::env(VIEWS_DB)] : [list $::env(FLAT_ARRAY_V) $::env(FLAT_TILE_V)]}]
+foreach file [list $view {*}$layout_files] {
   if {![file exists $file]} {
     puts "FAIL inputs: no file $file"
     exit 1
@@ -127,34 +138,68 @@ foreach file [list $view $::env(VIEWS_DB)] {
 }
 file mkdir $::env(VIEWS_OUT)
 
-# the extracted tile
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt $vts {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach file [corner_libs $corner] { read_liberty $file }
-read_db $::env(VIEWS_DB)
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-  puts "FAIL inputs: $::env(VIEWS_DB) holds no design"
-  exit 1
-}
-source $platform/setRC.tcl
-set spef [expr {[info exists ::env(VIEWS_SPEF)] ? $::env(VIEWS_SPEF) : "[file rootname $::env(VIEWS_DB)].spef"}]
-if {[file exists $spef]} {
-  read_spef $spef
-  puts "views: tile [file tail $::env(VIEWS_DB)] at $corner with [file tail $spef], derates $derate, view [file tail $view]"
+if {$level eq "tile"} {
+  # the extracted tile
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $vts {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach file [corner_libs $corner] { read_liberty $file }
+  read_db $::env(VIEWS_DB)
+  set block [ord::get_db_block]
+  if {$block eq "NULL"} {
+    puts "FAIL inputs: $::env(VIEWS_DB) holds no design"
+    exit 1
+  }
+  source $platform/setRC.tcl
+  set spef [expr {[info exists ::env(VIEWS_SPEF)] ? $::env(VIEWS_SPEF) : "[file rootname $::env(VIEWS_DB)].spef"}]
+  if {[file exists $spef]} {
+    read_spef $spef
+    puts "views: tile [file tail $::env(VIEWS_DB)] at $corner with [file tail $spef], derates $derate, view [file tail $view]"
+  } else {
+    estimate_parasitics -placement
+    fail "inputs: no SPEF $spef, the tile is timed on estimated parasitics"
+  }
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    lappend ports [$bterm getName] [string tolower [$bterm getIoType]]
+  }
 } else {
-  estimate_parasitics -placement
-  fail "inputs: no SPEF $spef, the tile is timed on estimated parasitics"
+  # the flat array, the tile's netlist linked under each of its twelve instances
+  foreach file [corner_libs $corner] { read_liberty $file }
+  read_verilog $::env(FLAT_TILE_V)
+  read_verilog $::env(FLAT_ARRAY_V)
+  if {[catch {link_design axc_array} message] || !$message} {
+    puts "FAIL inputs: axc_array does not link"
+    exit 1
+  }
+  set tiles {}
+  for {set index 0} {$index < 12} {incr index} {
+    set tile [get_cells -quiet u_tile_$index]
+    if {$tile eq "" || [get_property $tile ref_name] ne "axc_tile"} {
+      fail "inputs: no axc_tile instance u_tile_$index"
+    } else {
+      lappend tiles u_tile_$index
+    }
+  }
+  foreach file [list $::env(FLAT_ARRAY_SPEF) $::env(FLAT_TILE_SPEF)] {
+    if {![file exists $file]} { fail "inputs: no SPEF $file" }
+  }
+  if {[file exists $::env(FLAT_ARRAY_SPEF)]} { read_spef $::env(FLAT_ARRAY_SPEF) }
+  if {[file exists $::env(FLAT_TILE_SPEF)]} {
+    foreach tile $tiles { read_spef -path $tile $::env(FLAT_TILE_SPEF) }
+  }
+  set netlists "[file tail $::env(FLAT_ARRAY_V)] and [llength $tiles] of [file tail $::env(FLAT_TILE_V)]"
+  puts "views: array $netlists at $corner with their SPEF, derates $derate, view [file tail $view]"
+  set ports {}
+  foreach port [all_inputs] { lappend ports [get_full_name $port] input }
+  foreach port [all_outputs] { lappend ports [get_full_name $port] output }
 }
 
-# wrapper with the tile's ports
+# wrapper with the block's ports
 set buses {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} continue
-  set name [$bterm getName]
-  set direction [string tolower [$bterm getIoType]]
+foreach {name direction} $ports {
   if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
     set high [expr {[dict exists $buses $base] ? max($bit, [lindex [dict get $buses $base] 1]) : $bit}]
     dict set buses $base [list $direction $high]
@@ -163,20 +208,20 @@ foreach bterm [$block getBTerms] {
   }
 }
 set file [open $wrapper w]
-puts $file "module axc_tile_view ([join [dict keys $buses] {, }]);"
+puts $file "module ${cell}_view ([join [dict keys $buses] {, }]);"
 dict for {name port} $buses {
   lassign $port direction high
   puts $file "  $direction [expr {$high eq "" ? "" : "\[$high:0\] "}]$name;"
 }
 set connections {}
 foreach name [dict keys $buses] { lappend connections ".$name\($name\)" }
-puts $file "  axc_tile u_tile ([join $connections {, }]);"
+puts $file "  $cell u_$level ([join $connections {, }]);"
 puts $file "endmodule"
 close $file
 
-set tile_timing [boundary_timing 1]
-set file [open $::env(VIEWS_OUT)/tile_timing_$run.txt w]
-dict for {key slack} $tile_timing { puts $file [list $key $slack] }
+set block_timing [boundary_timing 1]
+set file [open $::env(VIEWS_OUT)/${level}_timing_$run.txt w]
+dict for {key slack} $block_timing { puts $file [list $key $slack] }
 close $file
 file delete $view_timing
 set sta [expr {[info exists ::env(STA)] ? $::env(STA) : "sta"}]
@@ -192,34 +237,34 @@ while {[gets $file line] >= 0} {
   dict set view_timing_values {*}$line
 }
 close $file
-if {[dict size $view_timing_values] == 0 || [dict size $tile_timing] == 0} {
-  puts "FAIL inputs: no boundary path in the tile or the view"
+if {[dict size $view_timing_values] == 0 || [dict size $block_timing] == 0} {
+  puts "FAIL inputs: no boundary path in $against or the view"
   exit 1
 }
 
-# the view against the tile, path by path; a slack difference is the error of the arc
+# the view against the layout, path by path; a slack difference is the error of the arc
 set worst {}
 set compared 0
 set errors [open $::env(VIEWS_OUT)/errors_$run.txt w]
-foreach key [lsort -unique [concat [dict keys $tile_timing] [dict keys $view_timing_values]]] {
+foreach key [lsort -unique [concat [dict keys $block_timing] [dict keys $view_timing_values]]] {
   if {![dict exists $view_timing_values $key]} {
-    fail "arc $corner $key: timed on the tile, missing from the view"
+    fail "arc $corner $key: timed on $against, missing from the view"
     continue
   }
-  if {![dict exists $tile_timing $key]} {
-    fail "arc $corner $key: in the view, no such path on the tile"
+  if {![dict exists $block_timing $key]} {
+    fail "arc $corner $key: in the view, no such path on $against"
     continue
   }
-  set tile [dict get $tile_timing $key]
+  set layout [dict get $block_timing $key]
   set model [dict get $view_timing_values $key]
-  if {![string is double -strict $tile] || ![string is double -strict $model]} {
-    fail "arc $corner $key: slack $tile on the tile and $model in the view"
+  if {![string is double -strict $layout] || ![string is double -strict $model]} {
+    fail "arc $corner $key: slack $layout on $against and $model in the view"
     continue
   }
   incr compared
   set kind [lindex $key 0]
-  # a positive error is a view more pessimistic than the tile, a negative one more optimistic
-  set error [expr {$tile - $model}]
+  # a positive error is a view more pessimistic than the layout, a negative one more optimistic
+  set error [expr {$layout - $model}]
   puts $errors [format "%s %.3f" [join $key :] $error]
   foreach {bound test} {high {$error > [lindex [dict get $worst $kind high] 0]} low {$error < [lindex [dict get $worst $kind low] 0]}} {
     if {![dict exists $worst $kind $bound] || [expr $test]} {
@@ -227,11 +272,11 @@ foreach key [lsort -unique [concat [dict keys $tile_timing] [dict keys $view_tim
     }
   }
   if {abs($error) > $limit} {
-    fail [format "arc %s %s: view %.1f ps %s than the tile" $run $key [expr {abs($error)}] \
-      [expr {$error > 0 ? "more pessimistic" : "more optimistic"}]]
+    fail [format "arc %s %s: view %.1f ps %s than %s" $run $key [expr {abs($error)}] \
+      [expr {$error > 0 ? "more pessimistic" : "more optimistic"}] $against]
   } elseif {$kind in {hold output_hold} && $error < -$hold_limit} {
-    fail [format "hold %s %s: view %.1f ps more optimistic than the tile, over %.1f ps" $run $key \
-      [expr {-$error}] $hold_limit]
+    fail [format "hold %s %s: view %.1f ps more optimistic than %s, over %.1f ps" $run $key \
+      [expr {-$error}] $against $hold_limit]
   }
 }
 close $errors
@@ -250,4 +295,4 @@ if {[info exists ::failures]} {
   puts "VIEWS FAIL: $::failures arcs or inputs of [file tail $view], derates $derate, $compared compared"
   exit 1
 }
-puts "VIEWS PASS: $compared arcs of [file tail $view] within $limit ps of the tile, derates $derate, hold never more than $hold_limit ps optimistic"
+puts "VIEWS PASS: $compared arcs of [file tail $view] within $limit ps of $against, derates $derate, hold never more than $hold_limit ps optimistic"
