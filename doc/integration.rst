@@ -10,9 +10,9 @@ array, and the array's supply pins are on M9. Timing closes at 1.0 GHz on
 ``clk`` and 200 MHz on ``ring_clk`` at the slow corner (SS, 0.63 V, 100 C) and
 is checked at TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
-The delivered tile is that of run s01 and the delivered array that of run a09,
-which was built on it. Both passed the whole sign-off (27 checks on the tile,
-29 on the array). Every figure below names the run that produced it, as listed
+The delivered tile and array are those of run s02, in which ``make signoff``
+ran in one piece on a clean checkout of commit ``4a6afc3`` and both levels
+passed the whole sign-off and every project check. Every figure below names the run that produced it, as listed
 in the repository's run table (Runs). Functions, registers and cycle timing
 are given in the Viking-AXC specification and the Viking-AXC interface
 description and are not repeated here.
@@ -22,12 +22,11 @@ Placing the tiles
 
 The twelve tiles stand in one row at the same y, all in orientation N (no
 rotation or mirroring). Tile ``u_tile_i`` has its lower left corner at
-x = 35.424 + 77.328 i um and y = 12.096 um in the array (run a09). The pitch
+x = 35.424 + 77.328 i um and y = 12.096 um in the array (run s02). The pitch
 of 77.328 um is the tile width plus at least 8 um, rounded up to 0.432 um, and
 leaves channels of 8.208 um. The channels carry no standard-cell rows and no
-supply shapes on M1 to M6. Note that the specification's Floorplan section
-still gives the pitch and die of the tile before its control copies (75.168 um
-and 936.144 um). The figures here are those of the built array.
+supply shapes on M1 to M6. Both outlines are frozen (Viking-AXC specification,
+section Floorplan).
 
 Every tile corner must lie on a grid of 0.432 um in x and 0.192 um in y,
 counted from a die origin whose tracks are those of the ASAP7 platform (M4 and
@@ -38,7 +37,7 @@ puts its pins off the tracks.
 
 The chained buses (host bus, control bus, both rings and the scan chains) have
 283 pin pairs. Each east pin lies exactly on the track and layer of its west
-partner (283 pairs aligned, floorplan check of run s01), so the wire between
+partner (283 pairs aligned, floorplan check of run s02), so the wire between
 two neighbouring tiles is a straight 8.208 um run on one layer. Tile pins are
 0.192 um long and 0.024 um wide on M4 and M5, 0.032 um wide on M6.
 
@@ -126,42 +125,41 @@ arrival at the registers, the chip's tree is balanced against the mean
 insertion and not the maximum.
 
 Insertion from the array pins to every register of the flat array, with the
-twelve routed tiles and the extracted parasitics of both levels (run a09),
+twelve routed tiles and the extracted parasitics of both levels (run s02),
 in ps. The limits are 595 ps of insertion and 100 ps of skew.
 
 ====== ===================== ====== ====== ===================== ====== ======
 corner ``clk`` min to max    mean   skew   ``ring_clk`` min to   mean   skew
                                            max
 ====== ===================== ====== ====== ===================== ====== ======
-SS     350.8 to 416.1        373.4  65.3   362.6 to 414.7        397.0  52.1
-TT     270.4 to 322.6        289.3  52.2   281.7 to 322.7        306.5  41.1
-FF     224.5 to 268.9        241.3  44.4   234.2 to 269.6        254.1  35.5
+SS     356.3 to 417.2        376.7  60.9   362.1 to 420.3        399.3  58.2
+TT     274.1 to 323.3        291.9  49.2   280.5 to 327.4        308.9  47.0
+FF     227.4 to 269.3        243.6  42.0   232.8 to 273.6        256.7  40.8
 ====== ===================== ====== ====== ===================== ====== ======
 
 Insertion from the tile pins to the tile's registers, clock gates left out, on
-the routed tile with its extracted parasitics, in ps. Run c02 read these
-figures on the tile that run s01 rebuilt identically, and the check set of run
-a09 read the same at every corner. The limits are 350 ps and 80 ps.
+the routed tile with its extracted parasitics, in ps (run s02). The limits are
+350 ps and 80 ps.
 
 ====== ===================== ====== ====== ===================== ====== ======
 corner ``clk`` min to max    mean   skew   ``ring_clk`` min to   mean   skew
                                            max
 ====== ===================== ====== ====== ===================== ====== ======
-SS     163.2 to 210.6        175.5  47.4   74.4 to 84.4          79.2   10.0
-TT     123.6 to 159.0        132.9  35.4   57.3 to 66.7          61.7   9.4
-FF     100.6 to 129.2        108.5  28.6   47.2 to 57.4          52.0   10.2
+SS     166.1 to 212.8        177.7  46.7   75.3 to 88.9          79.2   13.6
+TT     125.8 to 160.8        134.6  35.0   58.5 to 71.0          62.3   12.5
+FF     102.5 to 130.7        110.0  28.2   49.4 to 61.2          53.1   11.8
 ====== ===================== ====== ====== ===================== ====== ======
 
 The ``clk`` skew inside the tile is intended. Delay stages ahead of the LMS
 banks' clock gates put those registers about 25 ps after the mean of the
 ungated ones, and they make the maximum column.
 
-Within the array the trunks reached the twelve tile ``clk`` pins at 204.4 to
-222.8 ps at SS and 133.8 to 150.2 ps at FF, and the ``ring_clk`` pins at 333.7
-to 355.4 ps and 207.9 to 226.6 ps (final report of run a09, flow parasitics).
+Within the array the trunks reached the twelve tile ``clk`` pins at 207.1 to
+221.8 ps at SS and 134.9 to 149.2 ps at FF, and the ``ring_clk`` pins at 333.4
+to 356.5 ps and 208.0 to 226.7 ps (final report of run s02, flow parasitics).
 The flow reports no TT figure at the tile pins. The tile's ``clk`` pin loads
 its driver with 8.82, 9.00 and 9.28 fF and its ``ring_clk`` pin with 5.87,
-5.96 and 6.10 fF at SS, TT and FF (views of run s01).
+5.96 and 6.10 fF at SS, TT and FF (views of run s01; not read again).
 
 Power
 -----
@@ -203,14 +201,13 @@ of the bumps is in neither figure.
 =================== ======= ============================ ============================ =====
 level               share   VDD                          VSS                          run
 =================== ======= ============================ ============================ =====
-tile                0.8%    0.35% (2.44 mV)              0.34% (2.37 mV)              s01
-array               2.2%    1.54% (10.8 mV at            1.39% (9.73 mV at            a09
-                            ``u_tile_2``)                ``u_tile_1``)
+tile                0.8%    0.28% (1.99 mV)              0.29% (2.00 mV)              s02
+array               2.2%    1.54% (10.7 mV)              1.39% (9.73 mV)              s02
 =================== ======= ============================ ============================ =====
 
 With single M9 straps instead of pairs the array's drop was 2.99% on VDD (run
-a03). Power on the workload at TT is 15.35 mW a tile (run s01) and 187.3 mW
-for the array, 184.3 mW of it in the tiles (run a09). The activity comes from a
+a03). Power on the workload at TT is 15.36 mW a tile and 187.1 mW for the
+array (run s02). The activity comes from a
 run without cell delays, so glitch power is left out.
 
 Resets
@@ -275,11 +272,11 @@ chains         clock        top flops flops a tile total    ``scan_out``
 8              ``ring_clk`` 69        89           1,137    inverted
 ============== ============ ========= ============ ======== ==================
 
-These are the lengths of the gate-level shift through the array of run a09. A
-tile alone inverts chains 1, 3, 4, 6, 7 and 8 (run c02). The RTL drives
+These are the lengths of the gate-level shift through the array of run s02. A
+tile alone inverts chains 1, 3, 4, 6, 7 and 8 (run s02). The RTL drives
 ``scan_out`` low and holds no chains, since the flow stitches them after
 global placement, so a scan simulation of the chip must use the netlists of
-runs s01 and a09.
+run s02.
 
 ====== =========== ========= ==============
 mode   ``scan_en`` ``clk``   ``ring_clk``
@@ -294,8 +291,8 @@ every clock gate, so gated registers shift. Sign-off holds ``scan_en``
 constant in each mode and does not time its transitions, so the chip must let
 it settle before the first edge of either mode. No capture mode is timed apart
 from ``func``. The scan ports keep their budgets of 550 ps in and 500 ps out
-in both modes. Shift timing of the flat array has +217.1 ps of setup at SS and
-+8.3 ps of hold at FF (run a09).
+in both modes. Shift timing of the flat array has +265.7 ps of setup at SS and
++3.6 ps of hold at FF (run s02).
 
 Ring and host bus
 -----------------
@@ -358,15 +355,17 @@ derates is optimistic at the tile's inputs.
 
 The views leave out the tile's internal register-to-register paths and its
 crossings between ``clk`` and ``ring_clk``, which are signed off on the
-extracted tile (run s01). They carry no signal-integrity effect (crosstalk
-delay or noise) and no power data.
+extracted tile (run s02). They carry no signal-integrity effect (crosstalk
+delay or noise) and no power data. Their setup and hold arcs are single
+values, taken with no slew at the tile's pins, so they do not follow the
+input slew that a top delivers (see Open weaknesses).
 
-The single set of views of run s01, without the check-arc moves, matched the
-extracted tile within 10 ps on all 1,008 boundary arcs at each corner, at most
-7.4 ps at SS (runs c02 and s01, and the check set of run a09). The two sets
-described here are checked at each corner with and without derates, but no
-recorded run has written or checked them yet, so their accuracy and the size
-of the check-arc moves are not measured.
+Driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF, both sets matched the
+extracted tile within 10 ps on all 1,348 boundary arcs at each corner, the
+derated set with the derates and the nominal set without (run s02). Setup
+errors were -8.2 to -4.0 ps at SS, hold errors +3.4 to +7.4 ps, never
+optimistic, and the earliest clock-to-output arcs within -0.0 to +1.5 ps.
+The check arcs were moved by at most 24.5 ps at SS (``ring_in[16]``).
 
 Open weaknesses
 ---------------
@@ -378,36 +377,26 @@ Open weaknesses
    * - weakness
      - figure
      - run
-   * - The flow has changed since the delivered databases were built. The two
-       view sets with the tile's variation and the input slew limit, the
-       array flow SDC on the specification's hold budgets and the sizing of
-       scan flops after the scan swap are committed but not yet built in a
-       recorded run.
-     - not measured
-     - none yet
-   * - Flat timing read hold worse than sign-off on the single set of views.
-       The array's SDC and its flat-timing ECO made up for it.
-     - up to 8.4 ps at FF
-     - c03, s01
+   * - The tile views' setup and hold arcs do not follow the input slew. In
+       the array the tile pins see up to 219.7 ps (``scan_en``) where the
+       views were written with none, so views-based timing of the array is
+       optimistic on setup at those pins. Flat timing of the array, which
+       the project checks, is not affected. The array's own views inherit
+       the error and fail their check against flat timing at SS and TT, and
+       on four arcs at FF.
+     - setup up to 64.9 ps optimistic on ``scan_en``, 24.4 ps on
+       ``host_in``; hold never optimistic
+     - a09, views check of the array
    * - Every hold buffer of the array is ``BUFx2_ASAP7_75t_R``, the slowest
        flavour, so the threshold ECO cannot slow one. A hold miss there would
        need new buffers and wires, which the ECO does not write.
-     - 1,265 hold buffers
-     - a09
-   * - The flow's final report timed the samples against a hold budget 30 ps
-       wider than the specification's, so its hold at FF read lower than
-       sign-off's.
-     - +3.4 ps against +10.8 ps
-     - a09
-   * - ``make signoff`` has run in one piece only on the flow of run s01. The
-       array of run a09 was built stage by stage with ``make final-array``.
-     - 160 minutes
-     - s01, a09
-   * - The array scan-shift bad case ``scan_swap_array_tiles`` once failed to
-       build its Verilator model within the whole check set, and was refused
-       as expected when run alone. The cause is not known.
-     - not measured
-     - a09
+     - 196 hold buffers
+     - s02
+   * - The derated views are pessimistic when timed without derates, and the
+       nominal views optimistic when timed with them. Each set must be used
+       as named.
+     - up to 24.5 ps at SS
+     - s02
    * - A change to the array's flow SDC or to the tile's views while the array
        flow runs makes it start again from synthesis.
      - not measured
@@ -424,10 +413,6 @@ Open weaknesses
        each pair, so one flop drives the output buffers of two pins (for
        example ``dec_level[0]`` and ``dec_soft[6]``).
      - 16 flops, two pins each
-     - s01
-   * - ``SDF*`` cells stayed in the don't-use list after the scan swap, so
-       repair could not upsize scan flops in the delivered databases.
-     - all 2,462 scan flops of the tile are ``SDFHx1``
      - s01
    * - The kit's RVT FF SIMPLE library has XOR and XNOR arcs that the SS
        library lacks (STA-1111 warnings in every session with both corners).
