@@ -3,7 +3,7 @@ Clean make signoff on the frozen outlines
 
 ``make signoff SIGNOFF_RECORD=--record`` was run in one piece on a fresh clone
 of commit ``4a6afc3``, with an empty ``build/`` and an empty ``HOME``, at the
-flow's pinned thread counts. It took @MINUTES@ minutes, while other runs used
+flow's pinned thread counts. It took 200 minutes, while other runs used
 part of the machine for the first two hours. It built both levels to GDS, ran
 the whole sign-off of each and then every project check (``make -k
 signoff-checks``)::

@@ -9,70 +9,60 @@ implemented in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as one logic-only tile,
 `axc_tile`, placed twelve times in one row, and the array top `axc_array`
 with the ring master, twelve sequencers and the control bus.
 
-![placed tile, run t03](runs/t03_tile_placed.png)
+![routed tile, run t06](runs/t06_tile_routed.png)
 
-Both levels are signed off. A whole `signoff run signoff/axc_tile.toml` on
-the routed tile gave SIGNOFF PASS, 27 checks passed (run s01), and a whole
-`signoff run signoff/axc_array.toml` on the routed array of run a09 gave
-SIGNOFF PASS, 29 checks passed, figures in `runs/signoff.csv`. The project's
-own checks on that array pass too: clock insertion and skew on the flat
-array at SS, TT and FF, flat timing in both modes at SS and FF, and the scan
-shift through all nine chains. `signoff/pending` is empty.
+## Status
 
-`make signoff` was run in one piece on a clean checkout of commit f348b0b
-(run s01, 160 minutes): both levels to GDS, both sign-off runs, all checks.
-It left the array open (hold 3.5 ps short at FF on five scan-input paths, a
-pin over the slew limit, `clk` skew 0.5 ps over and flat hold 5.6 ps short).
-Runs a05 to a09 took these up in the array's flow: a spacing rule on the clock
-trunks, the top's far clock leaf fed off the tiles' branch, the slew limit at
-the tiles' pins in the array's SDC, a wider hold budget on the samples, and a
-threshold ECO on the routed array judged on flat timing. The array of run a09
-was built by `make final-array` from those commits on the tile of run s01;
-`make signoff` has not been run in one piece on them. The RTL is frozen at
-commit fddb503. The figures below come from the runs named in the table
-(records in `runs/`) on that RTL, and from the CI checks.
-
-![routed array, run a09](runs/a09_array_routed.png)
+No release has been made yet. Both levels are signed off from one build:
+`make signoff SIGNOFF_RECORD=--record` ran in one piece on a fresh clone of
+commit `4a6afc3` with an empty `build/` and `HOME` (run s02, 200
+minutes). It gave SIGNOFF PASS at `axc_tile` (29 checks passed)
+and at `axc_array` (30 checks passed), with the die-area goals of
+the frozen outlines in and `signoff/pending` empty, and every project check
+passed in the same run. `runs/signoff.csv` was recorded by that run. The RTL
+is frozen at commit `fddb503`. Every figure below comes from run s02 unless
+another run is named (records in `runs/`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz | tile +5.6 ps setup, +7.3 ps hold after routing and its ECO; array +135.2 ps setup, +10.8 ps hold (sign-off PASS at both levels); flat array +5.6 ps setup at SS, +7.9 ps hold at FF | s01, a09 |
-| ring clock | 200 MHz | tile ring_clk group +53.5 ps routed; array met | s01, a09 |
-| scan shift | 100 MHz | shift mode met at both levels in sign-off and in flat timing (hold +8.3 ps at FF); all nine chains shift through the tile and the whole array | s01, a09 |
-| uncertainty, derates | 30 ps setup, 8 ps hold, 5% | in every SDC, sign-off sdc passes at both levels | s01, a09 |
-| array port budgets | samples 400, decisions 400, host 550/500, events 500, ring 2250 ps | met in sign-off | a09 |
-| cells per tile | about 26,000 | 28,182 synthesized, 29,098 placed and routed | s01 |
-| tile utilization, shape | 58%, 1.4:1 | 57.85%, 1.378 (core 67.392 x 92.880 um, die 69.120 x 95.040 um) | s01 |
-| tile signal layers | M1 to M6 | routed on M2 to M6, no violation | s01 |
-| chained pins | east pin on its west partner's track and layer | 283 pairs aligned, floorplan check | s01 |
-| array row, channels | one row, at most 10 um | one row, die 962.064 x 111.240 um | a09 |
-| array signal layers | to M7 | routed to M7, no violation | a09 |
-| clock insertion, skew | 350 ps tile, 595 ps array; 80 and 100 ps | tile at most 210.6 ps, skew 47.4 ps; array flat at most 416.1 ps, skew 65.3 ps (clk) and 52.1 ps (ring_clk) at SS | s01, a09 |
-| SLVT share | at most 32% | 10.74% of the tile's cells | s01 |
-| static IR drop | 0.8% tile, 2.2% array | tile 0.35%; array 1.54% | s01, a09 |
+| core clock | 1.0 GHz | tile +5.5 ps setup at SS, +6.8 ps hold at FF; array +149.6 ps, +7.2 ps; flat array +5.5 ps setup at SS, +6.4 ps hold at FF | s02 |
+| ring clock | 200 MHz | met at both levels in sign-off and flat timing | s02 |
+| scan shift | 100 MHz | shift mode met at both levels and in flat timing (hold +3.6 ps at FF); all nine chains shift through the tile and the whole array | s02 |
+| uncertainty, derates | 30 ps setup, 8 ps hold, 5% | in every SDC; the tile's views carry the tile's own 5% in their check arcs | s02 |
+| array port budgets | samples 400, decisions 400, host 550/500, events 500, ring 2250 ps | met in sign-off, with no wider flow budget on any port | s02 |
+| cells per tile | about 26,000 | 28,182 synthesized, 29,086 placed and routed | s02 |
+| outline | tile 6,570 um2, array 107,030 um2 at most | tile die 69.120 x 95.040 um (6,569.2 um2, core 57.85%); array die 962.064 x 111.240 um (107,020 um2) | s02 |
+| tile shape | 1.4:1 | 1.378 (core 67.392 x 92.880 um) | s02 |
+| signal layers | tile M1 to M6, array to M7 | tile routed on M2 to M6, array to M7, no violation | s02 |
+| chained pins | east pin on its west partner's track and layer | 283 pairs aligned | s02 |
+| clock insertion, skew | 350 ps tile, 595 ps array; 80 and 100 ps | tile at most 212.8 ps, skew 46.7 ps; flat array at most 420.3 ps, skew 60.9 ps (`clk`) and 58.2 ps (`ring_clk`) at SS | s02 |
+| SLVT share | at most 32% | 10.70% of the tile's cells | s02 |
+| static IR drop | 0.8% tile, 2.2% array | tile 0.28% (VDD) and 0.29% (VSS); array 1.54% and 1.39% | s02 |
 | latency | at most 5 cycles | 5 cycles | bench |
 | throughput | one symbol a cycle a port | 1000 symbols per 1,000 cycles | bench |
-| Liberty views | within 10 ps of the extracted tile at SS, TT, FF | 1,008 arcs within 10 ps at each corner (7.4 ps at most in run c02 on the same tile) | s01, c02 |
+| Liberty views | within 10 ps of the extracted tile at SS, TT and FF | 1,348 arcs within 10 ps at each corner, with the derates (views with the tile's variation) and without (nominal views); no hold arc more than 1 ps optimistic | s02 |
 
 ## Known weaknesses
 
-- The tile's Liberty views give their inputs no slew limit, and their setup
-  and hold arcs carry no on-chip variation of the tile's own clock tree: flat
-  timing read hold up to 8.4 ps worse than sign-off on the views (runs c03,
-  s01). The array's SDC sets the 320 ps slew limit on every pin, and the
-  array's flow closes hold on flat timing (runs a05 to a09). A user of the
-  views must do the same.
+- A Liberty view cannot match the tile both with and without derates, since
+  its setup and hold arcs are constants that the derates of a top leave
+  alone. The views for the specification's derates are pessimistic by up to
+  24.5 ps at SS when timed without derates, and the nominal views are
+  optimistic at the derates (run c04). Each set must be used as named.
 - All of the array's hold buffers are `BUFx2_ASAP7_75t_R`, the slowest
   flavour, so the threshold ECO cannot slow them; a hold miss on them would
   need new buffers and wires, which the ECO does not write.
-- The flow's final report times the samples against the flow SDC's wider hold
-  budget (30 ps beyond the specification's), so its hold at FF reads lower
-  than sign-off's (+3.4 ps against +10.8 ps in run a09).
-- `make signoff` has run in one piece only at commit f348b0b (run s01); the
-  array's later flow was run with `make final-array` (run a09).
-- The array scan-shift check's bad case `scan_swap_array_tiles` once failed
-  to build its Verilator model within `make -k signoff-checks` and passed when
-  run alone (run a09); the cause is not known.
+- The tile's worst setup paths have 5.5 ps (decision loop) and 6.1 ps (LMS
+  update) at SS; sizing the scan flops after the scan swap did not move them
+  (run t06).
+- The tile views' setup and hold arcs are single values taken with no slew
+  at the tile's pins. In the array those pins see up to 220 ps (`scan_en`),
+  so timing of the array on the views is optimistic on setup there (up to
+  64.9 ps on `scan_en` and 24.4 ps on `host_in` at SS), never on hold. Flat
+  timing of the array, which `make signoff` checks, is not affected. The
+  array's own views (`make array-views`) inherit the error and fail
+  `make check-views-array` at SS and TT, and on four arcs at FF (array of run
+  a09). That check is not part of `make signoff`.
 - Changing the array's flow SDC or the tile's views while the array flow runs
   makes it start again from synthesis (run a05).
 - Two mutants of the core-side arming logic (`axc_ring_core.v` lines 53 and
@@ -82,65 +72,73 @@ commit fddb503. The figures below come from the runs named in the table
 - The bench's ready-window check leaves 1 to 2 `clk` cycles of margin.
 - Synthesis merges the `dec_level` flops with `dec_soft` bits 9:6, so one flop
   drives two output pins.
-- `SDF*` stays in the don't-use list after the scan swap, so repair cannot
-  upsize scan flops.
 - The kit's RVT FF SIMPLE library has XOR and XNOR arcs that the SS one lacks
   (STA-1111 warnings in every two-corner session).
 
 ## Using it
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD
-flow scripts in `$FLOW_HOME` with the asap7 platform, OpenROAD, Yosys,
-Verilator, Icarus Verilog and KLayout. The test command is `make ci`, which
-`.ci/run` calls after installing what is missing. It runs, in this order:
+flow scripts in `$FLOW_HOME` with the asap7 platform, OpenROAD, OpenSTA,
+Yosys, Verilator, Icarus Verilog and KLayout. The test command is `make ci`,
+which `.ci/run` calls after installing what is missing. It runs three parts
+side by side, each with its own log in `build/ci/`, printed in turn at the
+end:
 
-- `signoff run --only lock,design,bench,mutants,coverage` on both levels;
+- `signoff run --only lock,design,bench,mutants,coverage` on both levels, at
+  6 threads;
 - the four-state reset simulation, and its refusal of a clock gate whose
   enable lacks the reset;
-- the tile through global placement with its checks (unconstrained
-  endpoints, constraints that match nothing, unconnected supplies) and the
-  floorplan check, which must also refuse two bad cases;
-- a gate-level shift through all nine scan chains of the placed tile and the
-  SLVT share, each also shown refusing a bad case (a cut chain, a tile with
-  half its cells swapped to SLVT);
-- the tile's views from that placement, the array's synthesis, and
+- the tile through global placement at 8 threads with its checks
+  (unconstrained endpoints, constraints that match nothing, unconnected
+  supplies) and the floorplan check with its three bad cases and the array's
+  outline bad case; then the gate-level shift through the nine chains of the
+  placed tile and the SLVT share, each refusing a bad case, beside the tile's
+  views from that placement; then the array's synthesis and
   `signoff run --early` on both levels.
+
+`.ci/run` took 10 min 9 s on a clean clone of commit `0ce0cf1` with an empty
+`HOME`, while the project checks of another run used part of the machine.
 
 `build/` holds every result and is not committed. Main targets:
 
 | target | result |
 |---|---|
 | `make tile-place tile-report` | placed tile, timing and congestion reports, picture |
-| `make tile-abstract` | tile LEF and Liberty (slow, fast), one session a corner |
-| `make place-array` | placed array from the tile's views |
-| `make route-array` | array with scan of the top, clock trunks and routing |
-| `make tile-final` | routed tile and its GDS (clock tree, repair, routing) |
-| `make tile-views` | the routed tile's LEF and Liberty at SS, TT and FF |
-| `make grt-array`, `make final-array` | array at global route, and routed with its threshold ECO on flat timing and its GDS |
+| `make tile-final` | routed tile and its GDS (clock tree, repair, routing, threshold ECO) |
+| `make tile-views` | the routed tile's LEF and Liberty at SS, TT and FF, with and without the tile's variation, one session a corner |
+| `make place-array`, `make grt-array` | array placed and at global route on the tile's views |
+| `make final-array` | array routed, with its threshold ECO on flat timing and its GDS |
 | `make signoff` | both levels rebuilt to GDS, `signoff run` on each, then the project's checks |
+| `make handoff HANDOFF_RUN=name` | `build/handoff/<level>/`: GDS, LEF, Liberty at SS, TT and FF, netlist with scan, SPEF of each corner, SDC of each mode, and `build/handoff/MANIFEST` with sizes, checksums, commit and run |
+| `make array-views`, `make check-views-array` | the array's own LEF and Liberty, and their check against flat timing of the extracted array |
 | `make ci` | the CI checks above |
 
 `make signoff` runs the project's own checks after the two sign-off runs
-(`make signoff-checks`): the four-state reset simulation, the scan shift
-through the tile and through the whole array, the SLVT share, the floorplan
-and pin alignment, clock insertion and skew of the tile and of the flat array
-at SS, TT and FF, flat timing of the array with the twelve tile netlists and
-their SPEF in both modes at SS and FF, and the tile's views against the
-extracted tile. Each of these checks has a bad case that it must refuse
-(`make test-check-...`). Their misses stand in `signoff/pending` under keys
-without a colon.
+(`make -k signoff-checks`): the four-state reset simulation, the scan shift
+through the tile and through the whole array, the SLVT share, the floorplan,
+frozen outlines and pin alignment, clock insertion and skew of the tile and of
+the flat array at SS, TT and FF, flat timing of the array with the twelve tile
+netlists and their SPEF in both modes at SS and FF, and the tile's views
+against the extracted tile at each corner with and without the derates. Each
+of these checks has a bad case that it must refuse (`make test-check-...`).
+Their misses stand in `signoff/pending` under keys without a colon.
+
+The tile's hand-off views are committed in `views/axc_tile/` (LEF, and
+Liberty at SS, TT and FF in both sets). Every sign-off run of the tile checks
+that they equal the ones that the flow writes.
 
 ## Contents
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface description, design review |
+| `doc/` | specification, interface description, integration notes, design review |
 | `rtl/` | Verilog, one module a file |
 | `tb/` | self-checking array testbench, reset simulation bench |
 | `model/` | bit-exact reference model and its vector generator |
 | `constraints/` | SDC for `func`, `shift` and the flow, each level |
 | `flow/` | ORFS configurations and hook scripts |
 | `designs/`, `signoff/` | sign-off configuration, with the locked limits |
+| `views/` | the tile's committed hand-off views, written by the flow |
 | `scripts/` | project checks |
-| `tests/cases/` | vectors and bad cases for the checks |
+| `tests/cases/` | vectors, bad cases and project faults for the checks |
 | `runs/` | run table, run records and pictures |
