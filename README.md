@@ -15,13 +15,16 @@ with the ring master, twelve sequencers and the control bus.
 
 No release has been made yet. Both levels are signed off from one build:
 `make signoff SIGNOFF_RECORD=--record` ran in one piece on a fresh clone of
-commit `4a6afc3` with an empty `build/` and `HOME` (run s02, 200
-minutes). It gave SIGNOFF PASS at `axc_tile` (29 checks passed)
-and at `axc_array` (30 checks passed), with the die-area goals of
-the frozen outlines in and `signoff/pending` empty, and every project check
-passed in the same run. `runs/signoff.csv` was recorded by that run. The RTL
-is frozen at commit `fddb503`. Every figure below comes from run s02 unless
-another run is named (records in `runs/`).
+commit `4a6afc3` with an empty `build/` and `HOME` (run s02, 200 minutes). It
+gave SIGNOFF PASS at `axc_tile` (29 checks passed) and at `axc_array` (30
+checks passed), with the die-area goals of the frozen outlines in and
+`signoff/pending` empty, and every project check passed in the same run.
+`runs/signoff.csv` was recorded by that run. The RTL is frozen at commit
+`fddb503`. Later commits add the hand-off, the array's own views and the
+documents; the views script was split into a shared part and still writes
+the tile's views byte for byte, and `make handoff HANDOFF_RUN=s02` built the
+hand-off of run s02. Every figure below comes from run s02 unless another run
+is named (records in `runs/`).
 
 | target | specification | measured | run |
 |---|---|---|---|
