@@ -30,7 +30,7 @@ Errors at every corner, in ps (positive when the view is more pessimistic),
 and the arcs over 10 ps out of 3,276:
 
 ======= ======= ================ =============== ============== =======
-corner  derates setup            hold            output earliest failed
+corner  derates setup            hold            earliest out   failed
 ======= ======= ================ =============== ============== =======
 slow    on      -29.2 to -5.2    +2.9 to +20.2   +0.1 to +4.7   263
 slow    off     -29.8 to -4.7    +3.4 to +21.6   +0.1 to +4.9   269
