@@ -60,12 +60,12 @@ is named (records in `runs/`).
   (run t06).
 - The tile views' setup and hold arcs are single values taken with no slew
   at the tile's pins. In the array those pins see up to 220 ps (`scan_en`),
-  so timing of the array on the views is optimistic on setup there (up to
-  64.9 ps on `scan_en` and 24.4 ps on `host_in` at SS), never on hold. Flat
-  timing of the array, which `make signoff` checks, is not affected. The
-  array's own views (`make array-views`) inherit the error and fail
-  `make check-views-array` at SS and TT, and on four arcs at FF (array of run
-  a09). That check is not part of `make signoff`.
+  so timing of the array on the views, sign-off's included, is optimistic on
+  setup there, never on hold. Flat timing of the array, which `make signoff`
+  checks, is not affected. The array's own views (`make array-views`) inherit
+  the error and fail `make check-views-array` at every corner, on `host_in`
+  and `scan_en` (setup up to 29.8 ps optimistic at SS, run c05). That check is
+  not part of `make signoff`.
 - Changing the array's flow SDC or the tile's views while the array flow runs
   makes it start again from synthesis (run a05).
 - Two mutants of the core-side arming logic (`axc_ring_core.v` lines 53 and
