@@ -378,15 +378,14 @@ Open weaknesses
      - figure
      - run
    * - The tile views' setup and hold arcs do not follow the input slew. In
-       the array the tile pins see up to 219.7 ps (``scan_en``) where the
-       views were written with none, so views-based timing of the array is
+       the array the tile pins see up to 220 ps (``scan_en``) where the views
+       were written with none, so views-based timing of the array is
        optimistic on setup at those pins. Flat timing of the array, which
        the project checks, is not affected. The array's own views inherit
-       the error and fail their check against flat timing at SS and TT, and
-       on four arcs at FF.
-     - setup up to 64.9 ps optimistic on ``scan_en``, 24.4 ps on
-       ``host_in``; hold never optimistic
-     - a09, views check of the array
+       the error and fail their check against flat timing at every corner.
+     - setup up to 29.8 ps optimistic on ``scan_en`` at SS; 263 of 3,276
+       arcs over 10 ps at SS, 19 at FF; hold never optimistic
+     - c05
    * - Every hold buffer of the array is ``BUFx2_ASAP7_75t_R``, the slowest
        flavour, so the threshold ECO cannot slow one. A hold miss there would
        need new buffers and wires, which the ECO does not write.
