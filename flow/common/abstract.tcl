@@ -47,10 +47,12 @@ write_timing_model -library_name axc_tile_${corner}_nominal -cell_name axc_tile 
 # The view for timing at the specification's derates carries the tile's own variation in its
 # check arcs: a top's derates scale the view's delay arcs as they scale the tile's own paths,
 # but not its setup and hold arcs, which lump the tile's clock tree (late on hold, early on
-# setup) with its data paths (early on hold, late on setup). Each check arc is moved by the
-# slack that the tile's boundary path loses when the derates of the flow SDC are applied, with
-# the inputs at zero delay from their clock's port, per input, capture clock, check and data
-# edge. The slack only grows without the derates, so a move is never negative.
+# setup) with its data paths (early on hold, late on setup). Both views also give each check
+# arc against the slew at the pin, which the model writer takes at none. Each arc is moved by
+# the slack that the tile's boundary path loses from no slew without the derates to each of
+# the check slews without the derates (nominal view) and with the derates of the flow SDC
+# (the specification's view), with the inputs at zero delay from their clock's port, per
+# input, capture clock, check and data edge.
 set inputs {}
 foreach port [all_inputs] {
   if {[get_full_name $port] ni {clk ring_clk}} { lappend inputs $port }
@@ -60,10 +62,11 @@ set_load 0 [all_outputs]
 foreach clock {clk ring_clk} {
   set_input_delay 0 -clock $clock -add_delay $inputs
 }
-set derated [boundary_slacks $inputs]
+set derated [slew_slacks $inputs $check_slews]
 unset_timing_derate
-set plain [boundary_slacks $inputs]
-lassign [derate_moves $plain $derated] moves worst_move
+set plain [slew_slacks $inputs $check_slews]
+lassign [check_moves $plain $derated $check_slews] moves worst_move
+lassign [check_moves $plain $plain $check_slews] nominal_moves - worst_slew
 
 # The model writer gives each output one clock-to-output arc, from the latest path, which a
 # top also takes for the earliest: without derates, the earliest path of the same register
@@ -83,11 +86,14 @@ set cap_limits [output_cap_limits $libs]
 # its earliest clock-to-output arcs; the specification's view also with its check arcs moved
 set generator "flow/common/abstract.tcl (make tile-views)"
 set view $::env(ABSTRACT)/axc_tile_$corner.lib
-set counts [edit_view $nominal $view axc_tile_$corner $moves $early_moves $cap_limits $generator]
-edit_view $nominal $nominal axc_tile_${corner}_nominal {} $early_moves $cap_limits $generator
+set counts [edit_view $nominal $view axc_tile_$corner $moves $check_slews $early_moves $cap_limits $generator]
+edit_view $nominal $nominal axc_tile_${corner}_nominal $nominal_moves $check_slews $early_moves $cap_limits $generator
 lassign $worst_move move key
-puts [format "abstract: %d check tables of %s moved by the derates, at most %.1f ps (%s)" \
+puts [format "abstract: %d check tables of %s, moved by the derates at no slew by at most %.1f ps (%s)" \
   [dict get $counts moved] [file tail $view] $move $key]
+lassign $worst_slew move key
+puts [format "abstract: check arcs at %s ps of slew, without the derates, at most %.1f ps from those at none (%s)" \
+  [lindex $check_slews end] $move $key]
 lassign $worst_early move key
 puts [format "abstract: %d outputs' earliest arcs, at most %.1f ps before the latest (%s)" \
   [dict get $counts early] [expr {-$move}] $key]

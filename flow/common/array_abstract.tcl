@@ -50,8 +50,9 @@ set_clock_latency -source 0 [all_clocks]
 set nominal $::env(ABSTRACT)/axc_array_${corner}_nominal.lib
 write_timing_model -scene nominal -library_name axc_array_${corner}_nominal -cell_name axc_array $nominal
 
-# check arcs moved by the slack that each boundary path loses to the derates, as in the tile's
-# views, with the tile's own variation in its derated view
+# check arcs against the slew at the pin, moved by the slack that each boundary path loses
+# from no slew without the derates, as in the tile's views, with the tile's own variation in
+# its derated view
 set inputs {}
 foreach port [all_inputs] {
   if {[get_full_name $port] ni {clk ring_clk}} { lappend inputs $port }
@@ -61,10 +62,11 @@ set_load 0 [all_outputs]
 foreach clock {clk ring_clk} {
   set_input_delay 0 -clock $clock -add_delay $inputs
 }
-set derated [boundary_slacks $inputs derated]
+set derated [slew_slacks $inputs $check_slews derated]
 unset_timing_derate
-set plain [boundary_slacks $inputs nominal]
-lassign [derate_moves $plain $derated] moves worst_move
+set plain [slew_slacks $inputs $check_slews nominal]
+lassign [check_moves $plain $derated $check_slews] moves worst_move
+lassign [check_moves $plain $plain $check_slews] nominal_moves - worst_slew
 
 # second, earliest clock-to-output arc per output
 set latest [output_arrivals max nominal]
@@ -77,11 +79,14 @@ set cap_limits [output_cap_limits [concat $libs [list $tile_views/axc_tile_${cor
 # both views
 set generator "flow/common/array_abstract.tcl (make array-views)"
 set view $::env(ABSTRACT)/axc_array_$corner.lib
-set counts [edit_view $nominal $view axc_array_$corner $moves $early_moves $cap_limits $generator]
-edit_view $nominal $nominal axc_array_${corner}_nominal {} $early_moves $cap_limits $generator
+set counts [edit_view $nominal $view axc_array_$corner $moves $check_slews $early_moves $cap_limits $generator]
+edit_view $nominal $nominal axc_array_${corner}_nominal $nominal_moves $check_slews $early_moves $cap_limits $generator
 lassign $worst_move move key
-puts [format "abstract: %d check tables of %s moved by the derates, at most %.1f ps (%s)" \
+puts [format "abstract: %d check tables of %s, moved by the derates at no slew by at most %.1f ps (%s)" \
   [dict get $counts moved] [file tail $view] $move $key]
+lassign $worst_slew move key
+puts [format "abstract: check arcs at %s ps of slew, without the derates, at most %.1f ps from those at none (%s)" \
+  [lindex $check_slews end] $move $key]
 lassign $worst_early move key
 puts [format "abstract: %d outputs' earliest arcs, at most %.1f ps before the latest (%s)" \
   [dict get $counts early] [expr {-$move}] $key]

@@ -1,7 +1,10 @@
 # every level from a clean checkout to GDS, the sign-off of each level, then the project's
-# own checks; make -k carries on past a failing check so that every one reports
+# own checks, the array's views among them; make -k carries on past a failing check so that
+# every one reports. SIGNOFF_RECORD=--record writes runs/signoff.csv, SIGNOFF_RELEASE=--release
+# applies the release bars.
 SIGNOFF_RUN_CORES ?= 8
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
 
 .PHONY: signoff signoff-build signoff-levels signoff-checks
 
@@ -17,8 +20,8 @@ signoff-build:
 # the array's run reads the tile's report from its default folder, so the tile goes first
 signoff-levels:
 	@status=0; \
-	signoff run signoff/axc_tile.toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_RECORD) || status=1; \
-	signoff run signoff/axc_array.toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_RECORD) || status=1; \
+	signoff run signoff/axc_tile.toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || status=1; \
+	signoff run signoff/axc_array.toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || status=1; \
 	exit $$status
 
 signoff-checks:
@@ -26,4 +29,5 @@ signoff-checks:
 		check-scan-shift check-vt-share check-floorplan CHECK_STAGE=6_final LAYOUT_STAGE=6_final \
 		check-floorplan-array test-check-floorplan-array \
 		check-scan-shift-array check-clock-tile check-clock-array check-flat check-views \
-		test-check-scan-shift-array test-check-clock-tile test-check-views test-check-flat
+		test-check-scan-shift-array test-check-clock-tile test-check-views test-check-flat \
+		check-views-array

@@ -18,17 +18,51 @@ proc boundary_slacks {inputs {scenes {}}} {
   return $slacks
 }
 
-# slack that each boundary path loses to the derates, and the largest such loss
-proc derate_moves {plain derated} {
-  set moves {}
-  set worst_move {0 {}}
-  dict for {key slack} $plain {
-    if {![dict exists $derated $key]} continue
-    set move [expr {max(0.0, $slack - [dict get $derated $key])}]
-    dict set moves $key $move
-    if {$move > [lindex $worst_move 0]} { set worst_move [list $move $key] }
+# Input slews, in ps, at which the check arcs are tabulated: from none to the inputs' limit of
+# 320 ps. A check arc taken at one slew is optimistic on setup wherever a top drives the pin
+# more slowly: in the array the tile's pins see up to 220 ps.
+set check_slews {0 15 30 60 120 200 320}
+
+# Added to every hold arc, in ps. A top drives a view's pin into its lumped capacitance, the
+# block's own timing into the extracted wire behind the pin: with a BUFx4 on ring_in[4] of the
+# tile at SS the driver's delay was 11.9 ps into the view and 13.6 ps into the tile, and hold
+# arcs at the pin's slew were up to 1.8 ps optimistic against the tile for that alone.
+set hold_guard 2.0
+
+# boundary slacks at each of the check slews on the given inputs, as a dict by slew
+proc slew_slacks {inputs slews {scenes {}}} {
+  set result {}
+  foreach slew $slews {
+    set_input_transition $slew $inputs
+    dict set result $slew [boundary_slacks $inputs $scenes]
   }
-  return [list $moves $worst_move]
+  set_input_transition 0 $inputs
+  return $result
+}
+
+# Each check arc's move from the model's value at each slew. The model writer takes the arc at
+# no input slew and without the derates, and a check arc is the clock period less the slack of
+# its boundary path (setup) or the negated slack (hold), so the arc at a slew is the model's
+# value moved by the slack at no slew without the derates less the slack at that slew, with
+# the derates for the view that carries the block's variation. Returns the moves per input,
+# capture clock, check and data edge, and the largest move at the first and at the last slew.
+proc check_moves {plain target slews} {
+  set moves {}
+  set worst_first {0 {}}
+  set worst_last {0 {}}
+  set base [dict get $plain [lindex $slews 0]]
+  dict for {key slack} $base {
+    set list {}
+    foreach slew $slews {
+      set slacks [dict get $target $slew]
+      if {![dict exists $slacks $key]} { error "abstract: no slack for $key at $slew ps" }
+      lappend list [expr {$slack - [dict get $slacks $key]}]
+    }
+    dict set moves $key $list
+    if {abs([lindex $list 0]) > abs([lindex $worst_first 0])} { set worst_first [list [lindex $list 0] $key] }
+    if {abs([lindex $list end]) > abs([lindex $worst_last 0])} { set worst_last [list [lindex $list end] $key] }
+  }
+  return [list $moves $worst_first $worst_last]
 }
 
 # latest or earliest arrival per output, launching clock and output edge
@@ -120,8 +154,9 @@ proc shift_values {line move} {
 }
 
 # the model as written, with the inputs' slew limit, the outputs' capacitance limits, an
-# earliest copy of every clock-to-output arc, and the check arcs moved when moves are given
-proc edit_view {source target library moves early_moves cap_limits generator} {
+# earliest copy of every clock-to-output arc, and each check arc as a table against the
+# constrained pin's slew, the model's value moved at each of the slews, hold arcs with the guard
+proc edit_view {source target library moves slews early_moves cap_limits generator} {
   set file [open $source]
   set lines [split [read $file] \n]
   close $file
@@ -134,6 +169,8 @@ proc edit_view {source target library moves early_moves cap_limits generator} {
   set group {}
   set depth 0
   set counts {moved 0 early 0}
+  set index [join [lmap slew $slews { format %.5f $slew }] ", "]
+  set template 0
   foreach line $lines {
     # an output's clock-to-output group, kept whole and followed by its earliest copy
     if {$depth > 0} {
@@ -164,6 +201,11 @@ proc edit_view {source target library moves early_moves cap_limits generator} {
     }
     if {[regexp {^\s*library\s*\(} $line]} {
       set line "library ($library) \{"
+    } elseif {!$template && [regexp {^(\s*)lu_table_template\(} $line -> indent]} {
+      lappend out "${indent}lu_table_template(check_template) \{" \
+        "${indent}  variable_1 : constrained_pin_transition;" \
+        "${indent}  index_1(\"$index\");" "${indent}\}"
+      set template 1
     } elseif {[regexp {^\s*bus\(} $line]} {
       set pin ""
     } elseif {[regexp {^(\s*)pin\("([^"]+)"\)} $line -> indent pin]} {
@@ -184,18 +226,29 @@ proc edit_view {source target library moves early_moves cap_limits generator} {
       set depth 1
       continue
     } elseif {[regexp {related_pin : "([^"]+)"} $line -> related]} {
-    } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> check]} {
-    } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
-    } elseif {$edge ne "" && $check ne "" && $moves ne "" && [regexp {^\s*values\("} $line]} {
+    } elseif {[regexp {timing_type : ([a-z_]+);} $line -> type]} {
+      set check [expr {[regexp {^(setup|hold)_rising$} $type -> check] ? $check : ""}]
+    } elseif {[regexp {^(\s*)(rise|fall)_constraint\(scalar\)(.*)$} $line -> indent edge rest]} {
+      if {$check eq ""} { error "abstract: $pin has a constraint outside a setup or hold arc" }
+      set line "${indent}${edge}_constraint(check_template)$rest"
+    } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line]} {
+      error "abstract: $pin has a check table that is not scalar: $line"
+    } elseif {$edge ne "" && [regexp {^(\s*)values\("([^",]+)"\);\s*$} $line -> indent value]} {
       set key [list $pin $related $check $edge]
-      if {![dict exists $moves $key]} { error "abstract: no derated slack for $key" }
-      set line [shift_values $line [dict get $moves $key]]
+      if {![dict exists $moves $key]} { error "abstract: no boundary slack for $key" }
+      set guard [expr {$check eq "hold" ? $::hold_guard : 0.0}]
+      set values [lmap move [dict get $moves $key] { format %.5f [expr {$value + $move + $guard}] }]
+      lappend out "${indent}index_1(\"$index\");"
+      set line "${indent}values(\"[join $values {, }]\");"
       set edge ""
       dict incr counts moved
+    } elseif {$edge ne "" && [regexp {values\(} $line]} {
+      error "abstract: $pin has a check arc with more than one value: $line"
     }
     lappend out $line
   }
   if {$depth != 0} { error "abstract: $source ends inside a timing group" }
+  if {!$template} { error "abstract: $source has no table template" }
   set file [open $target w]
   puts $file "/* generated by $generator */"
   puts -nonewline $file [join $out \n]
