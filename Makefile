@@ -219,11 +219,11 @@ ci-tile-checks:
 	$(MAKE) --no-print-directory check-scan-shift check-vt-share test-check-scan-shift test-check-vt-share CHECK_STAGE=3_3_place_gp
 
 ci-reset:
-	$(MAKE) --no-print-directory check-reset-x test-check-reset-x
+	$(MAKE) --no-print-directory check-reset-x test-check-reset-x check-interface test-check-interface
 
 # The test command: three parts side by side, each with its own log, printed in turn at the
-# end: sign-off's function groups on both levels, the four-state reset simulation, and the
-# layout part. The function groups take 6 threads and the tile flow 8.
+# end: sign-off's function groups on both levels, the four-state reset simulation with the
+# interface check, and the layout part. The function groups take 6 threads and the tile flow 8.
 CI_LOG = $(BUILD)/ci
 .PHONY: ci
 ci:
@@ -253,3 +253,5 @@ clean-tile:
 -include flow/common/signoff.mk
 -include flow/common/signoff_checks.mk
 -include flow/common/handoff.mk
+-include flow/common/interface.mk
+-include flow/common/picture.mk

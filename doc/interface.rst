@@ -78,17 +78,17 @@ Tile registers
 Registers are reached over the ring by tile index and an 8-bit address. All are
 16 bits wide; unused bits read 0.
 
-=================== ======== ====== ================= =========================================
-address             name     access reset             content
-=================== ======== ====== ================= =========================================
-0x00 to 0x03        ERR_POWER  RO   0                 bits 10:0, mean ``E^2`` of pair 0 to 3
-                                                      over the last complete window (2^-10)
-0x04                ERR_CONFIG RW   0x0004            bits 2:0, ``window``; W = 6 + window
-0x05                CTL_SLOT   RO   0                 bits 7:0, the tile's control slot
-0x80 + 32q + 8j + m COEF       RO   0                 accumulator ``a`` from input pair ``j``
-                                                      to output pair ``q`` at lag ``m + 2``;
-                                                      0 for ``m`` of ``PRED_LAGS`` or more
-=================== ======== ====== ================= =========================================
+=================== ========== ====== ================= =========================================
+address             name       access reset             content
+=================== ========== ====== ================= =========================================
+0x00 to 0x03        ERR_POWER  RO     0                 bits 10:0, mean ``E^2`` of pair 0 to 3
+                                                        over the last complete window (2^-10)
+0x04                ERR_CONFIG RW     0x0004            bits 2:0, ``window``; W = 6 + window
+0x05                CTL_SLOT   RO     0                 bits 7:0, the tile's control slot
+0x80 + 32q + 8j + m COEF       RO     0                 accumulator ``a`` from input pair ``j``
+                                                        to output pair ``q`` at lag ``m + 2``;
+                                                        0 for ``m`` of ``PRED_LAGS`` or more
+=================== ========== ====== ================= =========================================
 
 Any other address reads 0 and ignores writes, with status 0. A write to a
 read-only register is ignored and answered with status 0. Registers are on the
