@@ -542,30 +542,52 @@ flops stay barred.
 Hand-off views
 --------------
 
-The tile is handed to integration as its abstract (LEF) and two sets of
+Each level is handed to integration as its abstract (LEF) and two sets of
 Liberty views at the SS, TT and FF corners, each written in an OpenROAD session
-of its own from an SDC without a driving cell.
+of its own from an SDC without a driving cell. The tile's views are written
+from the routed tile and its SPEF, the array's from the routed top, its SPEF
+and the tile's views.
 
-``axc_tile_<corner>.lib`` is the view for timing at the specification's
-derates. A top's derates scale a view's delay arcs as they scale the tile's own
-paths, but they leave its setup and hold arcs alone, and those lump the tile's
-clock tree with its data paths. Each check arc is therefore moved by the slack
-that its boundary path loses in the tile when the derates are applied (at most
-24.5 ps at SS, on ``ring_in[16]``, in the views of run t06). With the derates off
-this view is pessimistic by as much. ``axc_tile_<corner>_nominal.lib`` keeps
-the tile's nominal check arcs, for timing without derates.
+Every setup and hold arc is a table against the transition at the constrained
+pin, at 0, 15, 30, 60, 120, 200 and 320 ps. The model writer gives a check arc
+at no input slew, which is optimistic on setup wherever a top drives the pin
+slowly (the tiles' ``host_in`` and ``scan_en`` pins see up to 220 ps in the
+array). Each point is the model's value moved by the slack that the boundary
+path loses from no slew to that slew.
+
+Every hold arc also carries a guard, 5 ps in the tile's views and 2 ps in the
+array's, for two effects that the views do not model. A top drives a view's pin
+into a lumped capacitance, while the block's own timing drives the extracted
+wire behind it (with a ``BUFx4_ASAP7_75t_R`` on the tile's ``ring_in[4]`` this
+alone made the view 1.8 ps optimistic on hold at SS). The views are also written
+with no slew at the clock pins, where the array's trunks deliver about 18 ps to
+each tile at SS, so the tile's registers are clocked later in the array than
+in its views. Before any guard, the array timed on the tile's views was 4.7 ps
+optimistic on hold at ``host_in[95]`` of ``u_tile_0`` at SS against flat timing.
+
+``<level>_<corner>.lib`` is the view for timing at the specification's
+derates. A top's derates scale a view's delay arcs as they scale the block's
+own paths, but they leave its setup and hold arcs alone, and those lump the
+block's clock tree with its data paths. Each point of a check arc is therefore
+the slack that the boundary path loses from no slew without the derates to
+that slew with them (at most 24.5 ps at no slew in the tile at SS, on
+``ring_in[16]``). With the derates off this view is pessimistic by as much.
+``<level>_<corner>_nominal.lib`` holds the nominal check arcs, for timing
+without derates.
 
 Both sets carry the 320 ps slew limit on every input and on every output the
-driving cell's capacitance limit less the tile's own load. Each output has a
+driving cell's capacitance limit less the block's own load. Each output has a
 second clock-to-output arc for its earliest path, since the model writer takes
 the latest path for both and the earliest path of the same register was up to
-21.0 ps shorter at SS in run t06 (smaller slews in the early analysis). The second arc
-carries an SDF condition only so that readers keep it apart from the first.
+21.0 ps shorter in the tile at SS (smaller slews in the early analysis). The
+second arc carries an SDF condition only so that readers keep it apart from
+the first.
 
 Every boundary path of a view (input to register setup and hold, register to
 output at its latest and earliest) must lie within 10 ps of the same path timed
-on the extracted tile at that corner, the first set with the derates and the
-nominal set without, and no view may be more than 1 ps optimistic on hold.
+on the extracted block at that corner, the first set with the derates and the
+nominal set without, and no view may be more than 1 ps optimistic on hold. The
+array is timed flat for this, with the twelve tile netlists and their SPEF.
 
 Scan
 ----

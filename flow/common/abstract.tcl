@@ -62,6 +62,13 @@ set_load 0 [all_outputs]
 foreach clock {clk ring_clk} {
   set_input_delay 0 -clock $clock -add_delay $inputs
 }
+# The views are written with no slew at the clock pins, where the array's trunks deliver about
+# 18 ps at SS. The tile's first clock buffers are then slower in the array, and its registers
+# clocked later, which the hold arcs must allow for as well: on host_in[95] of the first tile
+# at SS the array timed on the views was 4.7 ps optimistic on hold against flat timing of the
+# routed array, before any guard, so the tile's hold arcs carry 5 ps in all.
+set hold_guard 5.0
+
 set derated [slew_slacks $inputs $check_slews]
 unset_timing_derate
 set plain [slew_slacks $inputs $check_slews]

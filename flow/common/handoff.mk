@@ -29,11 +29,13 @@ $(ARRAY_ABSTRACT)/axc_array.lef: $(ARRAY_ABSTRACT)/axc_array_slow.lib
 	@test -f $@
 
 # the array's views against flat timing of the top and its twelve tiles, each corner with
-# and without the derates, two sessions at a time
+# and without the derates, the three corners' views and then the six sessions side by side
+# (about 3 GB each)
 VIEWS_ARRAY_OUT := $(SIGNOFF_CHECK_OUT)/views_array
 VIEWS_ARRAY_ENV = $(FLAT_ENV) VIEWS_LEVEL=array
 
-check-views-array: flat-netlists $(ARRAY_VIEWS)
+check-views-array: flat-netlists
+	$(MAKE) --no-print-directory -j 3 array-views
 	rm -rf $(VIEWS_ARRAY_OUT)
 	mkdir -p $(VIEWS_ARRAY_OUT)
 	@for corner in $(VIEW_CORNERS); do \
@@ -41,8 +43,8 @@ check-views-array: flat-netlists $(ARRAY_VIEWS)
 			$(VIEWS_ARRAY_ENV) VIEWS_DIR=$(ARRAY_ABSTRACT) VIEWS_CORNER=$$corner VIEWS_DERATE=$$derate \
 				VIEWS_OUT=$(VIEWS_ARRAY_OUT)/$${corner}_$$derate \
 				$(FLAT_SESSION) $(ROOT)/scripts/check_views.tcl > $(VIEWS_ARRAY_OUT)/views_$${corner}_$$derate.log 2>&1 & \
-		done; wait; \
-	done
+		done; \
+	done; wait
 	@status=0; for corner in $(VIEW_CORNERS); do for derate in on off; do \
 		log=$(VIEWS_ARRAY_OUT)/views_$${corner}_$$derate.log; \
 		grep -E '^(views |VIEWS)' $$log || { tail -n 20 $$log; status=1; }; \

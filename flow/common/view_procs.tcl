@@ -24,9 +24,10 @@ proc boundary_slacks {inputs {scenes {}}} {
 set check_slews {0 15 30 60 120 200 320}
 
 # Added to every hold arc, in ps. A top drives a view's pin into its lumped capacitance, the
-# block's own timing into the extracted wire behind the pin: with a BUFx4 on ring_in[4] of the
-# tile at SS the driver's delay was 11.9 ps into the view and 13.6 ps into the tile, and hold
-# arcs at the pin's slew were up to 1.8 ps optimistic against the tile for that alone.
+# block's own timing drives the extracted wire behind the pin: with a BUFx4 on ring_in[4] of
+# the tile at SS the driver's delay was 11.9 ps into the view and 13.6 ps into the tile, and
+# the view's hold arcs at the pin's slew 1.8 ps optimistic for that alone. The tile's views
+# take more (abstract.tcl).
 set hold_guard 2.0
 
 # boundary slacks at each of the check slews on the given inputs, as a dict by slew
