@@ -224,3 +224,15 @@ Findings from the closing runs
        floorplan check refuses any other die or core at either level.
      - the floorplan check at both levels and its two outline bad cases
        (runs t06 and a10)
+   * - C5
+     - The views give each setup and hold arc at no input slew, so a top that
+       drives a pin slowly reads setup optimistic there. The array's own
+       views failed their check against flat timing at every corner, up to
+       29.8 ps optimistic on setup at ``scan_en`` and the host bus.
+     - high
+     - Check arcs are tables against the input's transition, 0 to 320 ps, and
+       hold arcs carry a guard (5 ps in the tile's views, 2 ps in the
+       array's) for the lumped pin load and the clock pins' slew in the
+       array, which the views do not model.
+     - the views check of both levels at SS, TT and FF with and without the
+       derates (runs c06 and r1)

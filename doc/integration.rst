@@ -316,56 +316,56 @@ clock gate.
 Timing views
 ------------
 
-The tile is handed over as its abstract and two sets of Liberty views, each
-written in its own session at one corner from the routed tile with its
-extracted parasitics.
+Each level is handed over as its abstract and two sets of Liberty views, each
+written in its own session at one corner from the routed block with its
+extracted parasitics. The array's views hold the twelve tiles through the
+tile's views of the same corner.
 
 ======================================== ============================== ========================
 file                                     library                        use
 ======================================== ============================== ========================
-``axc_tile.lef``                         none                           abstract, one for all
+``<level>.lef``                          none                           abstract, one for all
                                                                         corners
-``axc_tile_<corner>.lib``                ``axc_tile_<corner>``          timing at the
+``<level>_<corner>.lib``                 ``<level>_<corner>``           timing at the
                                                                         specification's derates
-``axc_tile_<corner>_nominal.lib``        ``axc_tile_<corner>_nominal``  timing without derates
+``<level>_<corner>_nominal.lib``         ``<level>_<corner>_nominal``   timing without derates
 ======================================== ============================== ========================
 
-The corners are ``slow`` (SS, 0.63 V, 100 C), ``typical`` (TT, 0.70 V, 25 C)
-and ``fast`` (FF, 0.77 V, 0 C). Both sets carry the same kinds of arc and
-limit:
+The level is ``axc_tile`` or ``axc_array``. The corners are ``slow`` (SS,
+0.63 V, 100 C), ``typical`` (TT, 0.70 V, 25 C) and ``fast`` (FF, 0.77 V, 0 C).
+Both sets carry the same kinds of arc and limit:
 
-- Setup and hold arcs run from every input to its capture clock. Each reset
-  pin has a setup arc to its own clock and no hold arc.
+- Setup and hold arcs run from every input to its capture clock, as tables
+  against the input's transition from 0 to 320 ps. Each reset pin has a setup
+  arc to its own clock and no hold arc.
 - Each output has a clock-to-output arc from its latest path and a second
   arc from the same clock, marked ``sdf_cond "earliest"``, from its earliest
   path. A top takes the second for the early arrival.
 - ``clk`` and ``ring_clk`` carry minimum and maximum clock-tree arcs, which
-  give the tile's own insertion.
+  give the block's own insertion.
 - Every input has the 320 ps slew limit. Every output has the capacitance
-  limit of its driving cell less the load of the tile's own net.
+  limit of its driving cell less the load of the block's own net.
 
-A top's derates scale the delay arcs of a view as they would scale the tile's
-own paths, but not its setup and hold arcs, which lump the tile's clock tree
-with its data paths. In the derated set each check arc is therefore raised by
-the slack that the tile's boundary path loses under the 5% derates, for each
-input, capture clock, check and data edge, and never lowered. The derated set
-must be used with the specification's derates (0.95 early and 1.05 late on
-cells and nets) and the nominal set without derates. The nominal set under
-derates is optimistic at the tile's inputs.
+A top's derates scale the delay arcs of a view as they would scale the block's
+own paths, but not its setup and hold arcs, which lump the block's clock tree
+with its data paths. In the derated set each point of a check arc is therefore
+the slack that the boundary path loses under the 5% derates at that slew, for
+each input, capture clock, check and data edge. The derated set must be used
+with the specification's derates (0.95 early and 1.05 late on cells and nets)
+and the nominal set without derates. The nominal set under derates is
+optimistic at the block's inputs.
 
-The views leave out the tile's internal register-to-register paths and its
+Hold arcs carry a guard, 5 ps in the tile's views and 2 ps in the array's.
+A view's pin is driven into a lumped capacitance, and the views are written
+with no slew at the clock pins, where the array's trunks deliver about 18 ps
+to each tile at SS. A chip that delivers a clock to the array's pins much
+slower than 20 ps should check hold at the array's inputs flat.
+
+The views leave out the block's internal register-to-register paths and its
 crossings between ``clk`` and ``ring_clk``, which are signed off on the
-extracted tile (run s02). They carry no signal-integrity effect (crosstalk
-delay or noise) and no power data. Their setup and hold arcs are single
-values, taken with no slew at the tile's pins, so they do not follow the
-input slew that a top delivers (see Open weaknesses).
-
-Driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF, both sets matched the
-extracted tile within 10 ps on all 1,348 boundary arcs at each corner, the
-derated set with the derates and the nominal set without (run s02). Setup
-errors were -8.2 to -4.0 ps at SS, hold errors +3.4 to +7.4 ps, never
-optimistic, and the earliest clock-to-output arcs within -0.0 to +1.5 ps.
-The check arcs were moved by at most 24.5 ps at SS (``ring_in[16]``).
+extracted block. They carry no signal-integrity effect (crosstalk delay or
+noise) and no power data. Clock-to-output arcs do not follow the slew at the
+clock pin.
 
 Open weaknesses
 ---------------
