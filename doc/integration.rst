@@ -377,15 +377,13 @@ Open weaknesses
    * - weakness
      - figure
      - run
-   * - The tile views' setup and hold arcs do not follow the input slew. In
-       the array the tile pins see up to 220 ps (``scan_en``) where the views
-       were written with none, so views-based timing of the array is
-       optimistic on setup at those pins. Flat timing of the array, which
-       the project checks, is not affected. The array's own views inherit
-       the error and fail their check against flat timing at every corner.
-     - setup up to 29.8 ps optimistic on ``scan_en`` at SS; 263 of 3,276
-       arcs over 10 ps at SS, 19 at FF; hold never optimistic
-     - c05
+   * - The views' clock-to-output arcs and hold arcs do not follow the slew at
+       the clock pins. The hold arcs carry a guard for it, sized on the
+       array's trunks (about 18 ps at each tile's clock pin at SS). The latest
+       clock-to-output arcs are optimistic on setup by the same cause.
+     - outputs up to 5.4 ps optimistic at SS in the array's views; hold
+       never optimistic
+     - c06
    * - Every hold buffer of the array is ``BUFx2_ASAP7_75t_R``, the slowest
        flavour, so the threshold ECO cannot slow one. A hold miss there would
        need new buffers and wires, which the ECO does not write.

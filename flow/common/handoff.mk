@@ -146,3 +146,19 @@ handoff: $(ARRAY_VIEWS)
 	} > MANIFEST
 	@sed -n '2,3p' $(HANDOFF)/MANIFEST
 	@echo "handoff: $$(( $$(wc -l < $(HANDOFF)/MANIFEST) - 4 )) files in $(HANDOFF)"
+
+# each tile's clk and ring_clk pin arrival from the array pins, without derates, one session a
+# corner with the tile's view of that corner
+.PHONY: array-clock-pins
+array-clock-pins:
+	mkdir -p $(ARRAY_ABSTRACT)
+	@for corner in $(VIEW_CORNERS); do \
+		env AXC_ROOT=$(ROOT) RESULTS=$(ARRAY_RESULTS) ARRAY_SPEF=$(ARRAY_FINAL_SPEF) TILE_VIEWS=$(TILE_ABSTRACT) \
+			AXC_CORNER=$$corner PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+			$(OPENROAD) -threads 2 -no_init -exit $(ROOT)/flow/axc_array/tile_pin_arrival.tcl \
+			> $(ARRAY_ABSTRACT)/tile_pin_arrival_$$corner.log 2>&1 & \
+	done; wait; \
+	status=0; for corner in $(VIEW_CORNERS); do \
+		grep '^arrival' $(ARRAY_ABSTRACT)/tile_pin_arrival_$$corner.log \
+			|| { tail -n 20 $(ARRAY_ABSTRACT)/tile_pin_arrival_$$corner.log; status=1; }; \
+	done; exit $$status
