@@ -17,11 +17,19 @@ signoff-build:
 	$(MAKE) --no-print-directory final-array
 	$(MAKE) --no-print-directory array-power-sources
 
-# the array's run reads the tile's report from its default folder, so the tile goes first
+# the array's run reads the tile's report from its default folder, so the tile goes first;
+# signoff compares a release with the recorded figures and refuses to do both in one run, so
+# the release bars get runs of their own after the recording ones
 signoff-levels:
 	@status=0; \
-	signoff run signoff/axc_tile.toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || status=1; \
-	signoff run signoff/axc_array.toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || status=1; \
+	if [ -n "$(SIGNOFF_RECORD)" ] || [ -z "$(SIGNOFF_RELEASE)" ]; then \
+		signoff run signoff/axc_tile.toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_RECORD) || status=1; \
+		signoff run signoff/axc_array.toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_RECORD) || status=1; \
+	fi; \
+	if [ -n "$(SIGNOFF_RELEASE)" ]; then \
+		signoff run signoff/axc_tile.toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_RELEASE) || status=1; \
+		signoff run signoff/axc_array.toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_RELEASE) || status=1; \
+	fi; \
 	exit $$status
 
 signoff-checks:
