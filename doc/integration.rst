@@ -10,19 +10,21 @@ array, and the array's supply pins are on M9. Timing closes at 1.0 GHz on
 ``clk`` and 200 MHz on ``ring_clk`` at the slow corner (SS, 0.63 V, 100 C) and
 is checked at TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
-The delivered tile and array are those of run s02, in which ``make signoff``
-ran in one piece on a clean checkout of commit ``4a6afc3`` and both levels
-passed the whole sign-off and every project check. Every figure below names the run that produced it, as listed
-in the repository's run table (Runs). Functions, registers and cycle timing
-are given in the Viking-AXC specification and the Viking-AXC interface
-description and are not repeated here.
+The delivered tile and array are those of release 1.0 (run r1), built by
+``make signoff`` in one piece on a clean checkout of commit ``0f4ed3f``, with
+both levels signed off under the release bars and every project check passed.
+The tile is identical to that of runs t06 and s02. Every figure below names
+the run that produced it, as listed in the repository's run table (Runs).
+Functions, registers and cycle timing are given in the Viking-AXC
+specification and the Viking-AXC interface description and are not repeated
+here.
 
 Placing the tiles
 -----------------
 
 The twelve tiles stand in one row at the same y, all in orientation N (no
 rotation or mirroring). Tile ``u_tile_i`` has its lower left corner at
-x = 35.424 + 77.328 i um and y = 12.096 um in the array (run s02). The pitch
+x = 35.424 + 77.328 i um and y = 12.096 um in the array (run r1). The pitch
 of 77.328 um is the tile width plus at least 8 um, rounded up to 0.432 um, and
 leaves channels of 8.208 um. The channels carry no standard-cell rows and no
 supply shapes on M1 to M6. Both outlines are frozen (Viking-AXC specification,
@@ -37,7 +39,7 @@ puts its pins off the tracks.
 
 The chained buses (host bus, control bus, both rings and the scan chains) have
 283 pin pairs. Each east pin lies exactly on the track and layer of its west
-partner (283 pairs aligned, floorplan check of run s02), so the wire between
+partner (283 pairs aligned, floorplan check of run r1), so the wire between
 two neighbouring tiles is a straight 8.208 um run on one layer. Tile pins are
 0.192 um long and 0.024 um wide on M4 and M5, 0.032 um wide on M6.
 
@@ -125,20 +127,20 @@ arrival at the registers, the chip's tree is balanced against the mean
 insertion and not the maximum.
 
 Insertion from the array pins to every register of the flat array, with the
-twelve routed tiles and the extracted parasitics of both levels (run s02),
+twelve routed tiles and the extracted parasitics of both levels (run r1),
 in ps. The limits are 595 ps of insertion and 100 ps of skew.
 
 ====== ===================== ====== ====== ===================== ====== ======
 corner ``clk`` min to max    mean   skew   ``ring_clk`` min to   mean   skew
                                            max
 ====== ===================== ====== ====== ===================== ====== ======
-SS     356.3 to 417.2        376.7  60.9   362.1 to 420.3        399.3  58.2
-TT     274.1 to 323.3        291.9  49.2   280.5 to 327.4        308.9  47.0
-FF     227.4 to 269.3        243.6  42.0   232.8 to 273.6        256.7  40.8
+SS     358.3 to 425.8        380.0  67.5   373.0 to 429.4        399.0  56.4
+TT     276.1 to 330.5        294.6  54.4   290.2 to 335.9        308.8  45.7
+FF     229.3 to 275.7        246.0  46.4   241.6 to 281.5        256.8  39.9
 ====== ===================== ====== ====== ===================== ====== ======
 
 Insertion from the tile pins to the tile's registers, clock gates left out, on
-the routed tile with its extracted parasitics, in ps (run s02). The limits are
+the routed tile with its extracted parasitics, in ps (run r1). The limits are
 350 ps and 80 ps.
 
 ====== ===================== ====== ====== ===================== ====== ======
@@ -154,12 +156,33 @@ The ``clk`` skew inside the tile is intended. Delay stages ahead of the LMS
 banks' clock gates put those registers about 25 ps after the mean of the
 ungated ones, and they make the maximum column.
 
-Within the array the trunks reached the twelve tile ``clk`` pins at 207.1 to
-221.8 ps at SS and 134.9 to 149.2 ps at FF, and the ``ring_clk`` pins at 333.4
-to 356.5 ps and 208.0 to 226.7 ps (final report of run s02, flow parasitics).
-The flow reports no TT figure at the tile pins. The tile's ``clk`` pin loads
-its driver with 8.82, 9.00 and 9.28 fF and its ``ring_clk`` pin with 5.87,
-5.96 and 6.10 fF at SS, TT and FF (views of run s01; not read again).
+Each tile's ``clk`` and ``ring_clk`` pin is reached from the array pins at the
+times below, in ps, without derates, on the routed array with its extracted
+parasitics and each corner's tile view (``make array-clock-pins``, run r1).
+The tile's registers follow by the tile's own insertion given above.
+
+====== ====== ====== ====== ====== ====== ======
+tile   ``clk``                ``ring_clk``
+------ -------------------- --------------------
+\      SS     TT     FF     SS     TT     FF
+====== ====== ====== ====== ====== ====== ======
+0      199.7  159.4  136.4  332.7  258.6  215.1
+1      191.4  150.7  127.8  321.4  247.1  204.1
+2      203.4  162.9  139.7  337.2  262.8  218.9
+3      208.8  167.4  143.6  322.0  249.3  206.9
+4      193.3  151.8  128.5  314.7  242.4  200.3
+5      205.6  164.4  140.8  323.2  250.5  208.0
+6      201.4  161.1  138.0  315.7  243.6  201.5
+7      190.7  150.1  127.2  306.2  234.5  192.9
+8      201.8  161.5  138.4  313.9  241.9  199.9
+9      198.4  158.6  135.6  313.5  241.7  199.8
+10     188.6  148.4  125.7  306.1  234.6  193.0
+11     197.7  157.9  134.9  312.0  240.3  198.6
+====== ====== ====== ====== ====== ====== ======
+
+The tile's ``clk`` pin loads its driver with 8.82, 9.00 and 9.28 fF and its
+``ring_clk`` pin with 5.87, 5.96 and 6.10 fF at SS, TT and FF (views of run
+s01; not read again).
 
 Power
 -----
@@ -272,11 +295,11 @@ chains         clock        top flops flops a tile total    ``scan_out``
 8              ``ring_clk`` 69        89           1,137    inverted
 ============== ============ ========= ============ ======== ==================
 
-These are the lengths of the gate-level shift through the array of run s02. A
-tile alone inverts chains 1, 3, 4, 6, 7 and 8 (run s02). The RTL drives
+These are the lengths of the gate-level shift through the array of run r1. A
+tile alone inverts chains 1, 3, 4, 6, 7 and 8 (run r1). The RTL drives
 ``scan_out`` low and holds no chains, since the flow stitches them after
-global placement, so a scan simulation of the chip must use the netlists of
-run s02.
+global placement, so a scan simulation of the chip must use the handed-off
+netlists.
 
 ====== =========== ========= ==============
 mode   ``scan_en`` ``clk``   ``ring_clk``
@@ -292,7 +315,7 @@ constant in each mode and does not time its transitions, so the chip must let
 it settle before the first edge of either mode. No capture mode is timed apart
 from ``func``. The scan ports keep their budgets of 550 ps in and 500 ps out
 in both modes. Shift timing of the flat array has +265.7 ps of setup at SS and
-+3.6 ps of hold at FF (run s02).
++2.0 ps of hold at FF (run r1).
 
 Ring and host bus
 -----------------

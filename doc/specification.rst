@@ -559,11 +559,12 @@ Every hold arc also carries a guard, 5 ps in the tile's views and 2 ps in the
 array's, for two effects that the views do not model. A top drives a view's pin
 into a lumped capacitance, while the block's own timing drives the extracted
 wire behind it (with a ``BUFx4_ASAP7_75t_R`` on the tile's ``ring_in[4]`` this
-alone made the view 1.8 ps optimistic on hold at SS). The views are also written
+alone made the view 1.8 ps optimistic on hold at SS, run c06). The views are also written
 with no slew at the clock pins, where the array's trunks deliver about 18 ps to
 each tile at SS, so the tile's registers are clocked later in the array than
 in its views. Before any guard, the array timed on the tile's views was 4.7 ps
-optimistic on hold at ``host_in[95]`` of ``u_tile_0`` at SS against flat timing.
+optimistic on hold at ``host_in[95]`` of ``u_tile_0`` at SS against flat timing
+(run c06).
 
 ``<level>_<corner>.lib`` is the view for timing at the specification's
 derates. A top's derates scale a view's delay arcs as they scale the block's
@@ -571,7 +572,7 @@ own paths, but they leave its setup and hold arcs alone, and those lump the
 block's clock tree with its data paths. Each point of a check arc is therefore
 the slack that the boundary path loses from no slew without the derates to
 that slew with them (at most 24.5 ps at no slew in the tile at SS, on
-``ring_in[16]``). With the derates off this view is pessimistic by as much.
+``ring_in[16]``, run r1). With the derates off this view is pessimistic by as much.
 ``<level>_<corner>_nominal.lib`` holds the nominal check arcs, for timing
 without derates.
 
@@ -579,7 +580,8 @@ Both sets carry the 320 ps slew limit on every input and on every output the
 driving cell's capacitance limit less the block's own load. Each output has a
 second clock-to-output arc for its earliest path, since the model writer takes
 the latest path for both and the earliest path of the same register was up to
-21.0 ps shorter in the tile at SS (smaller slews in the early analysis). The
+21.0 ps shorter in the tile at SS (smaller slews in the early analysis, run
+r1). The
 second arc carries an SDF condition only so that readers keep it apart from
 the first.
 
