@@ -224,13 +224,13 @@ of the bumps is in neither figure.
 =================== ======= ============================ ============================ =====
 level               share   VDD                          VSS                          run
 =================== ======= ============================ ============================ =====
-tile                0.8%    0.28% (1.99 mV)              0.29% (2.00 mV)              s02
-array               2.2%    1.54% (10.7 mV)              1.39% (9.73 mV)              s02
+tile                0.8%    0.28% (1.99 mV)              0.29% (2.00 mV)              r1
+array               2.2%    1.54% (10.8 mV)              1.39% (9.73 mV)              r1
 =================== ======= ============================ ============================ =====
 
 With single M9 straps instead of pairs the array's drop was 2.99% on VDD (run
 a03). Power on the workload at TT is 15.36 mW a tile and 187.1 mW for the
-array (run s02). The activity comes from a
+array (run r1). The activity comes from a
 run without cell delays, so glitch power is left out.
 
 Resets

@@ -30,4 +30,6 @@ s02    tile    routed, sign-off  +5.5          0        +6.8      0          0  
 s02    array   routed, sign-off  +149.6        0        +7.2      0          0     107,020
 c05    array   views check       -             -        -         -          -     107,020
 c06    both    views check       -             -        -         -          -     -
+r1     tile    routed, sign-off  +5.5          0        +6.8      0          0     6,259
+r1     array   routed, sign-off  +136.3        0        +2.1      0          0     107,020
 ====== ======= ================= ============= ======== ========= ========== ===== ================

@@ -1,19 +1,19 @@
 name,figure,value
 axc_array,bench_bubble_symbols_per_kcycle,999
 axc_array,bench_symbols_per_kcycle,1000
-axc_array,cell_area_um2,504.045
+axc_array,cell_area_um2,506.116
 axc_array,core_area_um2,105886
 axc_array,die_area_um2,107020
 axc_array,excepted_endpoints,112
 axc_array,exceptions,10
-axc_array,hold_slack_ns,0.007174
+axc_array,hold_slack_ns,0.002075
 axc_array,max_delays_ns,16
 axc_array,period_ns,1
-axc_array,power_mw,187.1
-axc_array,setup_slack_ns,0.149572
+axc_array,power_mw,187.136
+axc_array,setup_slack_ns,0.136342
 axc_array,synth_cells,1676
 axc_array,timed_endpoints,11284
-axc_array,wire_length_um,111230
+axc_array,wire_length_um,117600
 axc_tile,bench_bubble_symbols_per_kcycle,999
 axc_tile,bench_symbols_per_kcycle,1000
 axc_tile,cell_area_um2,3747.95

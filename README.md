@@ -9,139 +9,95 @@ implemented in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as one logic-only tile,
 `axc_tile`, placed twelve times in one row, and the array top `axc_array`
 with the ring master, twelve sequencers and the control bus.
 
-![routed tile, run t06](runs/t06_tile_routed.png)
+![routed tile by unit, run r1](runs/r1_tile_units.png)
 
-## Status
+The routed tile of release 1.0 (69.1 um by 95.0 um) by unit: decision loop in
+vermillion, LMS banks in blue, host-bus register in green, ring node with its
+registers and error-power counters in purple, clock and scan cells in black,
+fill and taps in grey. The marks on the edges are the pins. The routed array
+is in `runs/r1_array_routed.png`.
 
-No release has been made yet. Both levels are signed off from one build:
-`make signoff SIGNOFF_RECORD=--record` ran in one piece on a fresh clone of
-commit `4a6afc3` with an empty `build/` and `HOME` (run s02, 200 minutes). It
-gave SIGNOFF PASS at `axc_tile` (29 checks passed) and at `axc_array` (30
-checks passed), with the die-area goals of the frozen outlines in and
-`signoff/pending` empty, and every project check passed in the same run.
-`runs/signoff.csv` was recorded by that run. The RTL is frozen at commit
-`fddb503`. Later commits add the hand-off, the array's own views and the
-documents; the views script was split into a shared part and still writes
-the tile's views byte for byte, and `make handoff HANDOFF_RUN=s02` built the
-hand-off of run s02. Every figure below comes from run s02 unless another run
-is named (records in `runs/`).
+## Release 1.0
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock | 1.0 GHz | tile +5.5 ps setup at SS, +6.8 ps hold at FF; array +149.6 ps, +7.2 ps; flat array +5.5 ps setup at SS, +6.4 ps hold at FF | s02 |
-| ring clock | 200 MHz | met at both levels in sign-off and flat timing | s02 |
-| scan shift | 100 MHz | shift mode met at both levels and in flat timing (hold +3.6 ps at FF); all nine chains shift through the tile and the whole array | s02 |
-| uncertainty, derates | 30 ps setup, 8 ps hold, 5% | in every SDC; the tile's views carry the tile's own 5% in their check arcs | s02 |
-| array port budgets | samples 400, decisions 400, host 550/500, events 500, ring 2250 ps | met in sign-off, with no wider flow budget on any port | s02 |
-| cells per tile | about 26,000 | 28,182 synthesized, 29,086 placed and routed | s02 |
-| outline | tile 6,570 um2, array 107,030 um2 at most | tile die 69.120 x 95.040 um (6,569.2 um2, core 57.85%); array die 962.064 x 111.240 um (107,020 um2) | s02 |
-| tile shape | 1.4:1 | 1.378 (core 67.392 x 92.880 um) | s02 |
-| signal layers | tile M1 to M6, array to M7 | tile routed on M2 to M6, array to M7, no violation | s02 |
-| chained pins | east pin on its west partner's track and layer | 283 pairs aligned | s02 |
-| clock insertion, skew | 350 ps tile, 595 ps array; 80 and 100 ps | tile at most 212.8 ps, skew 46.7 ps; flat array at most 420.3 ps, skew 60.9 ps (`clk`) and 58.2 ps (`ring_clk`) at SS | s02 |
-| SLVT share | at most 32% | 10.70% of the tile's cells | s02 |
-| static IR drop | 0.8% tile, 2.2% array | tile 0.28% (VDD) and 0.29% (VSS); array 1.54% and 1.39% | s02 |
-| latency | at most 5 cycles | 5 cycles | bench |
-| throughput | one symbol a cycle a port | 1000 symbols per 1,000 cycles | bench |
-| Liberty views | within 10 ps of the extracted tile at SS, TT and FF | 1,348 arcs within 10 ps at each corner, with the derates (views with the tile's variation) and without (nominal views); no hold arc more than 1 ps optimistic | s02 |
+Release 1.0 is commit `0f4ed3f` (run r1). On a fresh clone of it, with an
+empty `build/` and `HOME`, `make signoff` built both levels to GDS and passed
+every project check, the views of both levels included. Its sign-off step
+stopped at once, since `signoff` takes `--record` and `--release` only in
+runs of their own, so each level was then signed off with `--record` and
+again with `--release`, and `make handoff` built the hand-off (records in
+`runs/r1_release_1_0.rst`). Every run gave SIGNOFF PASS at both levels:
+29 checks at `axc_tile` and 30 at `axc_array`, nothing pending.
+The release runs passed the recorded figures too (30 checks at the tile, 31
+at the array). `runs/signoff.csv` was recorded by run r1. Later commits add
+the report of the tiles' clock pin arrivals and change the documents, records
+and the sign-off make file, whose two passes now do what was done by hand;
+none changes a file that the build reads.
 
-## Known weaknesses
+| target | specification | release 1.0 |
+|---|---|---|
+| core clock | 1.0 GHz | tile +5.5 ps setup at SS, +6.8 ps hold at FF; array +136.3 ps, +2.1 ps; flat array +5.5 ps setup at SS, +4.8 ps hold at FF |
+| ring clock, scan shift | 200 MHz, 100 MHz | met at both levels and flat (shift hold +2.0 ps at FF); the nine chains shift through the tile and the whole array |
+| uncertainty, derates | 30 ps setup, 8 ps hold, 5% | in every SDC and in the views' check arcs |
+| array port budgets | samples 400, decisions 400, host 550/500, events 500, ring 2250 ps | met in sign-off |
+| cells per tile | about 26,000 | 28,182 synthesized, 29,086 placed and routed |
+| outline | tile 6,570 um2, array 107,030 um2 at most | 6,569.2 um2 (core 57.85%, 1.378:1); 107,020 um2 |
+| chained pins | east pin on its west partner's track and layer | 283 pairs aligned |
+| clock insertion, skew | 350 ps tile, 595 ps array; 80 and 100 ps | tile 212.8 ps, 46.7 ps; flat array 429.4 ps, 67.5 ps at SS |
+| SLVT share | at most 32% | 10.70% of the tile's cells |
+| static IR drop | 0.8% tile, 2.2% array | tile 0.28% (VDD) and 0.29% (VSS); array 1.54% and 1.39% |
+| latency, throughput | at most 5 cycles, a symbol a cycle a port | 5 cycles, 1000 symbols per 1,000 cycles (bench) |
+| Liberty views | within 10 ps of the extracted block at SS, TT and FF | tile 1,348 and array 3,276 arcs at each corner, with and without the derates; no hold arc over 1 ps optimistic |
 
-- A Liberty view cannot match the tile both with and without derates, since
-  its setup and hold arcs are constants that the derates of a top leave
-  alone. The views for the specification's derates are pessimistic by up to
-  24.5 ps at SS when timed without derates, and the nominal views are
-  optimistic at the derates (run c04). Each set must be used as named.
-- All of the array's hold buffers are `BUFx2_ASAP7_75t_R`, the slowest
-  flavour, so the threshold ECO cannot slow them; a hold miss on them would
-  need new buffers and wires, which the ECO does not write.
-- The tile's worst setup paths have 5.5 ps (decision loop) and 6.1 ps (LMS
-  update) at SS; sizing the scan flops after the scan swap did not move them
-  (run t06).
-- The tile views' setup and hold arcs are single values taken with no slew
-  at the tile's pins. In the array those pins see up to 220 ps (`scan_en`),
-  so timing of the array on the views, sign-off's included, is optimistic on
-  setup there, never on hold. Flat timing of the array, which `make signoff`
-  checks, is not affected. The array's own views (`make array-views`) inherit
-  the error and fail `make check-views-array` at every corner, on `host_in`
-  and `scan_en` (setup up to 29.8 ps optimistic at SS, run c05). That check is
-  not part of `make signoff`.
-- Changing the array's flow SDC or the tile's views while the array flow runs
-  makes it start again from synthesis (run a05).
+## Open items
+
+- The views leave the clock pins' slew out of their arcs. Hold arcs carry a
+  guard for it (5 ps in the tile's views, 2 ps in the array's), and the
+  array's latest clock-to-output arcs were up to 5.6 ps optimistic at SS.
+  The array's own sign-off hold, on the tile's views, is +2.1 ps.
+- All of the array's hold buffers are `BUFx2_ASAP7_75t_R`, so the threshold
+  ECO cannot slow them.
 - Two mutants of the core-side arming logic (`axc_ring_core.v` lines 53 and
-  56) are not told apart at the ports at the specified clocks: one is
-  equivalent in the RTL, the other shows only with `clk` well above 1.25 GHz.
-  No test kills them.
-- The bench's ready-window check leaves 1 to 2 `clk` cycles of margin.
+  56) are not killed: one is equivalent, the other shows only with `clk` above
+  1.25 GHz. The bench's ready-window check leaves 1 to 2 cycles of margin.
 - Synthesis merges the `dec_level` flops with `dec_soft` bits 9:6, so one flop
   drives two output pins.
-- The kit's RVT FF SIMPLE library has XOR and XNOR arcs that the SS one lacks
-  (STA-1111 warnings in every two-corner session).
+- The handed-off SDCs source the sign-off tool's `sdc.tcl` for the port
+  budgets' reference (the mean clock arrival at the registers), which a
+  receiving team must have or replace.
 
-## Using it
+The integration notes (`doc/integration.rst`, section Open weaknesses) give
+each with its figure and run.
+
+## Building and hand-off
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD
 flow scripts in `$FLOW_HOME` with the asap7 platform, OpenROAD, OpenSTA,
 Yosys, Verilator, Icarus Verilog and KLayout. The test command is `make ci`,
-which `.ci/run` calls after installing what is missing. It runs three parts
-side by side, each with its own log in `build/ci/`, printed in turn at the
-end:
-
-- `signoff run --only lock,design,bench,mutants,coverage` on both levels, at
-  6 threads;
-- the four-state reset simulation, and its refusal of a clock gate whose
-  enable lacks the reset;
-- the tile through global placement at 8 threads with its checks
-  (unconstrained endpoints, constraints that match nothing, unconnected
-  supplies) and the floorplan check with its three bad cases and the array's
-  outline bad case; then the gate-level shift through the nine chains of the
-  placed tile and the SLVT share, each refusing a bad case, beside the tile's
-  views from that placement; then the array's synthesis and
-  `signoff run --early` on both levels.
-
-`.ci/run` took 10 min 9 s on a clean clone of commit `0ce0cf1` with an empty
-`HOME`, while the project checks of another run used part of the machine.
-
-`build/` holds every result and is not committed. Main targets:
+which `.ci/run` calls after installing what is missing: sign-off's function
+groups on both levels, the four-state reset simulation, the interface check
+against the RTL, and the tile through global placement with its layout
+checks, views and `signoff run --early` on both levels, each check with its
+bad cases. It took 17.6 minutes on a clean clone of commit `ef253db` while
+the release run used the machine.
 
 | target | result |
 |---|---|
-| `make tile-place tile-report` | placed tile, timing and congestion reports, picture |
-| `make tile-final` | routed tile and its GDS (clock tree, repair, routing, threshold ECO) |
-| `make tile-views` | the routed tile's LEF and Liberty at SS, TT and FF, with and without the tile's variation, one session a corner |
-| `make place-array`, `make grt-array` | array placed and at global route on the tile's views |
-| `make final-array` | array routed, with its threshold ECO on flat timing and its GDS |
-| `make signoff` | both levels rebuilt to GDS, `signoff run` on each, then the project's checks |
-| `make handoff HANDOFF_RUN=name` | `build/handoff/<level>/`: GDS, LEF, Liberty at SS, TT and FF, netlist with scan, SPEF of each corner, SDC of each mode, and `build/handoff/MANIFEST` with sizes, checksums, commit and run |
-| `make array-views`, `make check-views-array` | the array's own LEF and Liberty, and their check against flat timing of the extracted array |
-| `make ci` | the CI checks above |
+| `make tile-final`, `make final-array` | each level routed to GDS in `build/` |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then every project check; `SIGNOFF_RECORD=--record` and `SIGNOFF_RELEASE=--release` add the record and the release bars |
+| `make handoff HANDOFF_RUN=name` | `build/handoff/<level>/` and `build/handoff/MANIFEST` |
+| `make check-views`, `make check-views-array` | each level's views against its extracted layout |
+| `make array-clock-pins`, `make tile-unit-picture` | the tiles' clock pin arrivals, the picture above |
 
-`make signoff` runs the project's own checks after the two sign-off runs
-(`make -k signoff-checks`): the four-state reset simulation, the scan shift
-through the tile and through the whole array, the SLVT share, the floorplan,
-frozen outlines and pin alignment, clock insertion and skew of the tile and of
-the flat array at SS, TT and FF, flat timing of the array with the twelve tile
-netlists and their SPEF in both modes at SS and FF, and the tile's views
-against the extracted tile at each corner with and without the derates. Each
-of these checks has a bad case that it must refuse (`make test-check-...`).
-Their misses stand in `signoff/pending` under keys without a colon.
+The hand-off of each level holds its GDS, LEF, Liberty at SS, TT and FF (a
+set for the specification's derates and a nominal set), the netlist with scan,
+the SPEF of each extraction corner and the sign-off SDC of each mode (`func`,
+`shift`). The manifest lists every file with its size, SHA-256, commit and run.
+The integration notes say how to place, clock, power, reset, scan and time the
+block. The tile's views are also committed in `views/axc_tile/`, and every
+sign-off run of the tile checks that the flow rebuilds them unchanged.
 
-The tile's hand-off views are committed in `views/axc_tile/` (LEF, and
-Liberty at SS, TT and FF in both sets). Every sign-off run of the tile checks
-that they equal the ones that the flow writes.
-
-## Contents
-
-| folder | contents |
-|---|---|
-| `doc/` | specification, interface description, integration notes, design review |
-| `rtl/` | Verilog, one module a file |
-| `tb/` | self-checking array testbench, reset simulation bench |
-| `model/` | bit-exact reference model and its vector generator |
-| `constraints/` | SDC for `func`, `shift` and the flow, each level |
-| `flow/` | ORFS configurations and hook scripts |
-| `designs/`, `signoff/` | sign-off configuration, with the locked limits |
-| `views/` | the tile's committed hand-off views, written by the flow |
-| `scripts/` | project checks |
-| `tests/cases/` | vectors, bad cases and project faults for the checks |
-| `runs/` | run table, run records and pictures |
+`doc/` holds the specification, the interface description, the integration
+notes and the design review. `rtl/`, `tb/`, `model/`, `constraints/`, `flow/`,
+`signoff/`, `scripts/` and `tests/cases/` hold the design, testbenches,
+reference model, SDC, flow, sign-off configuration, checks and their cases,
+and `runs/` the run records.
