@@ -25,13 +25,13 @@ every project check, the views of both levels included. Its sign-off step
 stopped at once, since `signoff` takes `--record` and `--release` only in
 runs of their own, so each level was then signed off with `--record` and
 again with `--release`, and `make handoff` built the hand-off (records in
-`runs/r1_release_1_0.rst`). Every run gave SIGNOFF PASS at both levels:
-29 checks at `axc_tile` and 30 at `axc_array`, nothing pending.
-The release runs passed the recorded figures too (30 checks at the tile, 31
-at the array). `runs/signoff.csv` was recorded by run r1. Later commits add
-the report of the tiles' clock pin arrivals and change the documents, records
-and the sign-off make file, whose two passes now do what was done by hand;
-none changes a file that the build reads.
+`runs/r1_release_1_0.rst`). The recording runs gave SIGNOFF PASS at both
+levels (29 checks at `axc_tile`, 30 at `axc_array`), and so did the release
+runs, which also compared the recorded figures (30 and 31 checks). Nothing is
+pending, and `runs/signoff.csv` is the record of run r1. Later commits add the
+report of the tiles' clock pin arrivals and change the documents, records and
+the sign-off make file, whose two passes now do what was done by hand; none
+changes what the flow builds.
 
 | target | specification | release 1.0 |
 |---|---|---|
@@ -66,7 +66,7 @@ none changes a file that the build reads.
   receiving team must have or replace.
 
 The integration notes (`doc/integration.rst`, section Open weaknesses) give
-each with its figure and run.
+the first four with their figures and runs.
 
 ## Building and hand-off
 
