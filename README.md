@@ -77,8 +77,8 @@ which `.ci/run` calls after installing what is missing: sign-off's function
 groups on both levels, the four-state reset simulation, the interface check
 against the RTL, and the tile through global placement with its layout
 checks, views and `signoff run --early` on both levels, each check with its
-bad cases. It took 17.6 minutes on a clean clone of commit `ef253db` while
-the release run used the machine.
+bad cases. It took 13.6 minutes on a clean clone of commit `4d0737a` with an
+empty `HOME`.
 
 | target | result |
 |---|---|
