@@ -390,6 +390,62 @@ extracted block. They carry no signal-integrity effect (crosstalk delay or
 noise) and no power data. Clock-to-output arcs do not follow the slew at the
 clock pin.
 
+Hand-off files
+--------------
+
+``make handoff`` writes one folder a level and a manifest. Every file is built
+from the routed database of its level, the tile's and the array's views and
+sign-off's own extraction, and the manifest lists each with its size, its
+SHA-256 and its content checksum, in which a GDS counts without the dates of
+its library and structures.
+
+=================================== =====================================================
+file                                contents
+=================================== =====================================================
+``<level>.gds``, ``<level>.def``    the routed layout
+``<level>.lef``                     the abstract
+``<level>_<corner>[_nominal].lib``  timing views, derated and nominal sets (Timing views)
+``<level>.v``                       the netlist with scan, without fill, taps and decap
+``<level>.spef``                    the parasitics of the whole level
+``<level>_<mode>_<SS|TT|FF>.sdc``   constraints for ``func`` or ``shift`` at one corner
+=================================== =====================================================
+
+The kit has one set of RC rules, so sign-off extracts each level once and
+times SS, TT and FF on the same parasitics. The one SPEF of each level serves
+every corner, and no corner has parasitics of its own.
+
+The SDCs are complete and stand alone. Each names the clocks, uncertainty,
+derates, slew limit, case analysis, drivers, loads, port delays and timing
+exceptions, and ends with ``set_propagated_clock``. The port budgets count
+from the mean clock arrival at the block's registers, which differs by
+corner, so each delay is written as a number against its clock port at that
+corner. An input delay holds the budget plus the clock's late (max) or early
+(min) arrival at the reference register, and an output delay the budget less
+the early (max) or late (min) arrival. The first lines of each file name the
+run, the corner and the reference register with both arrivals. These numbers
+hold for the delivered layout only and are written again whenever the
+layout changes.
+
+A timing session reads the kit's Liberty of the corner (and, at the array,
+the tile's derated view of that corner), the netlist, the SPEF and the SDC of
+the mode and corner, with on-chip variation and recovery, removal and
+clock-gating checks on. The kit's clock gates (``ICGx*``) give their falling
+arc a ``when`` condition that holds while ``SE`` is 1, and OpenSTA then drops
+the gate's unconditional arc. In ``shift``, where ``scan_en`` holds ``SE`` at
+1, the gated registers then see no rising edge, and the tile shows 656
+unconstrained endpoints. The condition must be removed from a copy of the
+kit's ``SEQ`` libraries before they are read, as sign-off does::
+
+   perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$1/g' LIB > COPY
+
+``make check-handoff-load`` times the hand-off in this way in an empty folder,
+with the checkout, the build and the sign-off tool's files hidden, one
+session a level, mode and corner. It fails on any message from the SDC, any
+unconstrained endpoint and any worst setup or hold slack more than 1 ps from
+sign-off's on the same database and corner.
+``make test-check-handoff-load`` shows it failing on an SDC with one port's
+delay moved by 50 ps and on one that reads the sign-off tool's helper.
+
 Open weaknesses
 ---------------
 

@@ -1,4 +1,4 @@
-# every level from a clean checkout to GDS, the sign-off of each level, then the project's
+# every level from a clean checkout to GDS, then the sign-off of each level beside the project's
 # own checks, the array's views among them; make -k carries on past a failing check so that
 # every one reports. SIGNOFF_RECORD=--record writes runs/signoff.csv, SIGNOFF_RELEASE=--release
 # applies the release bars.
@@ -10,7 +10,7 @@ SIGNOFF_RELEASE ?=
 
 signoff:
 	$(MAKE) --no-print-directory signoff-build
-	$(MAKE) --no-print-directory -k signoff-levels signoff-checks
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse signoff-levels signoff-checks
 
 signoff-build:
 	$(MAKE) --no-print-directory tile-views
@@ -32,10 +32,11 @@ signoff-levels:
 	fi; \
 	exit $$status
 
+# the checks share build folders, so they run one at a time
 signoff-checks:
-	$(MAKE) --no-print-directory -k check-reset-x \
+	$(MAKE) --no-print-directory -j 1 -k check-reset-x \
 		check-scan-shift check-vt-share check-floorplan CHECK_STAGE=6_final LAYOUT_STAGE=6_final \
 		check-floorplan-array test-check-floorplan-array \
 		check-scan-shift-array check-clock-tile check-clock-array check-flat check-views \
 		test-check-scan-shift-array test-check-clock-tile test-check-views test-check-flat \
-		check-views-array
+		check-views-array test-check-views-array

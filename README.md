@@ -14,8 +14,13 @@ with the ring master, twelve sequencers and the control bus.
 The routed tile of release 1.0 (69.1 um by 95.0 um) by unit: decision loop in
 vermillion, LMS banks in blue, host-bus register in green, ring node with its
 registers and error-power counters in purple, clock and scan cells in black,
-fill and taps in grey. The marks on the edges are the pins. The routed array
-is in `runs/r1_array_routed.png`.
+fill and taps in grey. The marks on the edges are the pins.
+
+![routed array, run r1](runs/r1_array_routed.png)
+
+The routed array of release 1.0 (962 um by 111 um): tile outlines in dark
+grey, tile pins in green, the top's cells in blue, clock wires in red and the
+M7 to M9 straps in pale violet (`make array-picture`).
 
 ## Release 1.0
 
@@ -61,9 +66,6 @@ changes what the flow builds.
   1.25 GHz. The bench's ready-window check leaves 1 to 2 cycles of margin.
 - Synthesis merges the `dec_level` flops with `dec_soft` bits 9:6, so one flop
   drives two output pins.
-- The handed-off SDCs source the sign-off tool's `sdc.tcl` for the port
-  budgets' reference (the mean clock arrival at the registers), which a
-  receiving team must have or replace.
 
 The integration notes (`doc/integration.rst`, section Open weaknesses) give
 the first four with their figures and runs.
@@ -84,14 +86,21 @@ empty `HOME`.
 |---|---|
 | `make tile-final`, `make final-array` | each level routed to GDS in `build/` |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then every project check; `SIGNOFF_RECORD=--record` and `SIGNOFF_RELEASE=--release` add the record and the release bars |
-| `make handoff HANDOFF_RUN=name` | `build/handoff/<level>/` and `build/handoff/MANIFEST` |
+| `make handoff HANDOFF_RUN=name` | `build/handoff/<level>/` and `build/handoff/MANIFEST`, then `check-handoff-load` and its bad cases |
 | `make check-views`, `make check-views-array` | each level's views against its extracted layout |
-| `make array-clock-pins`, `make tile-unit-picture` | the tiles' clock pin arrivals, the picture above |
+| `make array-clock-pins`, `make tile-unit-picture`, `make array-picture` | the tiles' clock pin arrivals, the pictures of the routed tile and array |
 
-The hand-off of each level holds its GDS, LEF, Liberty at SS, TT and FF (a
-set for the specification's derates and a nominal set), the netlist with scan,
-the SPEF of each extraction corner and the sign-off SDC of each mode (`func`,
-`shift`). The manifest lists every file with its size, SHA-256, commit and run.
+The hand-off of each level holds its GDS and DEF, LEF, Liberty at SS, TT and
+FF (a set for the specification's derates and a nominal set), the netlist
+with scan, one SPEF (the kit has one RC set, which serves every corner) and
+an SDC for each mode (`func`, `shift`) and corner, with the port delays as
+numbers against the clock ports. The manifest lists every file with its size,
+SHA-256 and content checksum, the commit and the run, and compares the layout
+and the tile's views with release 1.0's (`runs/r1_checksums.txt`). A hand-off
+from a checkout with changes is refused. `make check-handoff-load` times each
+level, mode and corner from the hand-off alone in plain OpenSTA, with the
+checkout and the sign-off tool's files hidden, and compares the worst slacks
+with sign-off's (within 1 ps).
 The integration notes say how to place, clock, power, reset, scan and time the
 block. The tile's views are also committed in `views/axc_tile/`, and every
 sign-off run of the tile checks that the flow rebuilds them unchanged.
