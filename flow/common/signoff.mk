@@ -1,4 +1,4 @@
-# every level from a clean checkout to GDS, then the sign-off of each level beside the project's
+# every level from a clean checkout to GDS, the sign-off of each level, then the project's
 # own checks, the array's views among them; make -k carries on past a failing check so that
 # every one reports. SIGNOFF_RECORD=--record writes runs/signoff.csv, SIGNOFF_RELEASE=--release
 # applies the release bars.
@@ -10,7 +10,7 @@ SIGNOFF_RELEASE ?=
 
 signoff:
 	$(MAKE) --no-print-directory signoff-build
-	$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse signoff-levels signoff-checks
+	$(MAKE) --no-print-directory -k signoff-levels signoff-checks
 
 signoff-build:
 	$(MAKE) --no-print-directory tile-views
