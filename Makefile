@@ -255,3 +255,4 @@ clean-tile:
 -include flow/common/handoff.mk
 -include flow/common/interface.mk
 -include flow/common/picture.mk
+-include flow/common/eco.mk

@@ -85,6 +85,8 @@ address             name       access reset             content
                                                         over the last complete window (2^-10)
 0x04                ERR_CONFIG RW     0x0004            bits 2:0, ``window``; W = 6 + window
 0x05                CTL_SLOT   RO     0                 bits 7:0, the tile's control slot
+0x06                ADAPT_HOLD RW     0                 bits 3:0, bit ``q`` holds the LMS updates
+                                                        of output pair ``q`` (release 1.1)
 0x80 + 32q + 8j + m COEF       RO     0                 accumulator ``a`` from input pair ``j``
                                                         to output pair ``q`` at lag ``m + 2``;
                                                         0 for ``m`` of ``PRED_LAGS`` or more
@@ -124,6 +126,11 @@ ERR_CONFIG write and a symbol leaving   the symbol is not counted
 S3 in the same cycle
 CTL_SLOT read as the control bus        the read returns the slot before the change
 changes
+ADAPT_HOLD write and an LMS update      the update follows the value before the write; the new
+applied in the same cycle               value holds from the next cycle
+ADAPT_HOLD write while a window runs    the window runs on
+ADAPT_HOLD bit set while ``adapt`` is   no update of that pair until both allow it; the
+0, or cleared while it is 0             register keeps its value whatever ``adapt`` is
 training restart and done events in     restart wins
 the same cycle
 done event while tracking               the step timer restarts; ``s`` is unchanged

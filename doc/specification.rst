@@ -168,6 +168,19 @@ For a model that counts symbols only, the update from ``k`` uses the slot
 value of symbol ``k+3``, where the slot value of a symbol is the tile's
 control slot in the cycle after its sample was on the pins.
 
+Each output pair can also be held alone by the tile register ``ADAPT_HOLD``
+(address 0x06), which release 1.1 adds to the released tile by an ECO. When
+bit ``q`` of ``ADAPT_HOLD`` is 1 in the cycle in which the update from ``k``
+is applied, the update from ``k`` is dropped for every accumulator ``a_qjl``
+of output pair ``q``, as with the adapt enable at 0, while the other pairs
+are updated as usual. Held accumulators keep their values and are read back
+as usual. A write of ``ADAPT_HOLD`` is applied in the cycle in which the core
+side serves the request, like a write of ``ERR_CONFIG``, and the register
+holds the new value from the next cycle on. An update applied in the serve
+cycle itself therefore follows the value before the write. A write of
+``ADAPT_HOLD`` does not restart the error-power window. ``ADAPT_HOLD`` is 0
+after ``rst_n``, and with it at 0 the tile behaves exactly as release 1.0.
+
 Pipeline and latency
 --------------------
 
@@ -389,7 +402,7 @@ Reset of one domain alone
 ``rst_n`` alone (the ring runs on):
 
 - The datapath valid bits, noise and sign histories, accumulators, counters,
-  results, ``ERR_CONFIG``, control register, decision outputs, acknowledge,
+  results, ``ERR_CONFIG``, ``ADAPT_HOLD``, control register, decision outputs, acknowledge,
   ``armed`` and ``ready`` are cleared. Samples offered while the local reset is
   asserted are ignored.
 - The node answers requests with status 1 until ``ready`` is seen again, about
@@ -408,8 +421,8 @@ Reset of one domain alone
   A request outstanding at the reset gets no reply. A reset between a reply
   header and its data word leaves a header followed by an idle word.
 - The core side sees the request low, lowers its acknowledge and sets
-  ``armed``. Datapath, coefficients, counters and ``ERR_CONFIG`` are not
-  affected. A write that the core side has served is kept.
+  ``armed``. Datapath, coefficients, counters, ``ERR_CONFIG`` and
+  ``ADAPT_HOLD`` are not affected. A write that the core side has served is kept.
 
 Tile port budgets
 -----------------
