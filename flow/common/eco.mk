@@ -1,7 +1,8 @@
 # release 1.1's functional change, ADAPT_HOLD, as patches on copies of the released sources;
 # rtl/, tb/ and model/ stay those of release 1.0
 ECO_SOURCE := $(abspath $(BUILD))/eco/source
-ECO_PATCHES := $(sort $(wildcard $(ROOT)/eco/*.patch))
+# in this order: the change, its core-side assertion, then model and bench
+ECO_PATCHES := $(wildcard $(addprefix $(ROOT)/eco/adapt_hold_,rtl.patch assert.patch model.patch tb.patch))
 
 .PHONY: eco-source
 eco-source:
