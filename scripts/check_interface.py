@@ -14,6 +14,7 @@ REGISTER_SOURCES = {
     "ERR_POWER": "u_err_power.power, one 11-bit field a pair",
     "ERR_CONFIG": "u_ring_core.window",
     "CTL_SLOT": "ctl_q[7:0]",
+    "ADAPT_HOLD": "u_ring_core.adapt_hold",
     "COEF": "u_datapath.acc_all, bank 4q+j, lag m",
 }
 

@@ -1,10 +1,12 @@
 INTERFACE_OUT ?= $(abspath $(BUILD))/checks/interface
 INTERFACE_DOC ?= $(ROOT)/doc/interface.rst
-INTERFACE_CHECK = python3 $(ROOT)/scripts/check_interface.py --rtl $(ROOT)/rtl
+# the description is that of release 1.1, whose RTL is the released one with the ECO patches
+INTERFACE_RTL ?= $(ECO_SOURCE)/rtl
+INTERFACE_CHECK = python3 $(ROOT)/scripts/check_interface.py --rtl $(INTERFACE_RTL)
 
 .PHONY: check-interface test-check-interface
 # port tables and register map of the interface description against the RTL
-check-interface:
+check-interface: eco-source
 	rm -rf $(INTERFACE_OUT)/document
 	mkdir -p $(INTERFACE_OUT)/document
 	$(INTERFACE_CHECK) --doc $(INTERFACE_DOC) --work $(INTERFACE_OUT)/document 2>&1 | tee $(INTERFACE_OUT)/document/check.log
@@ -16,7 +18,7 @@ interface_port_missing_reason := ^FAIL interface: Array ports: axc_array input t
 interface_port_missing_allowed := $(interface_port_missing_reason)
 interface_port_direction_reason := ^FAIL interface: Tile ports: line [0-9N]+: ring_ret_out is an input in the table, an output in axc_tile$$
 interface_port_direction_allowed := $(interface_port_direction_reason)
-interface_register_address_reason := ^FAIL interface: register ERR_CONFIG \(line [0-9N]+\): ADDR_ERR_CONFIG in axc_ring_core is 0x04, the table gives 0x06$$
+interface_register_address_reason := ^FAIL interface: register ERR_CONFIG \(line [0-9N]+\): ADDR_ERR_CONFIG in axc_ring_core is 0x04, the table gives 0x07$$
 interface_register_address_allowed := register ERR_CONFIG|: 0x04 reads 0x000[47]
 
 # Failures of the real description are left out of the comparison, with line numbers masked
@@ -41,7 +43,7 @@ fi
 @echo "$(1): refused as expected"
 endef
 
-test-check-interface:
+test-check-interface: eco-source
 	rm -rf $(INTERFACE_OUT)/document
 	mkdir -p $(INTERFACE_OUT)/document
 	$(INTERFACE_CHECK) --doc $(INTERFACE_DOC) --work $(INTERFACE_OUT)/document > $(INTERFACE_OUT)/document/check.log 2>&1 || true
