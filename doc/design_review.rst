@@ -236,3 +236,90 @@ Findings from the closing runs
        array, which the views do not model.
      - the views check of both levels at SS, TT and FF with and without the
        derates (runs c06 and r1)
+
+Findings on the ADAPT_HOLD change
+---------------------------------
+
+The change request for release 1.1 and the new text of the specification and
+the interface description were read against the released layout and bench
+before the patches were written. Each finding is covered as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - Detailed routing of the routed tile with fresh guides for every net
+       took every net again while the old wires stayed (868,740 violations in
+       the first iteration of run t05). A rerouted neighbour or clock net can
+       use up the tile's 5.5 ps of setup margin.
+     - high
+     - The global router follows the edits incrementally, only the nets that
+       gain or lose a pin lose their wires, and the detailed router keeps
+       every net that still has its wiring. New cells go only where fill
+       stood, with no access via of a kept net beside them and few M2 wires
+       over them.
+     - the ECO run record: nets with other wiring than release 1.0's, by
+       DEF, with the clock nets among them
+   * - E2
+     - The frozen check counts a removed or moved start cell and a new sink
+       of the clock tree as a change, so an ECO that replaces fill and adds
+       flops fails it, while a broad exception would hide a real move.
+     - medium
+     - The ECO configuration names each exception: the four new flops as
+       sinks of the tree, and the fill cells that the new cells replace,
+       by name.
+     - ``frozen`` in the ECO tile's sign-off
+   * - E3
+     - The core-side cycle in which a write of ``ADAPT_HOLD`` is served is
+       visible at no port, so a port-level bench cannot tell whether an
+       update in that cycle followed the old or the new value.
+     - medium
+     - The specification states the rule (the update in the serve cycle
+       follows the value before the write). An assertion on the core side
+       checks it in every RTL run, and the port-level run sweeps the write
+       across a window of serve cycles so that the meeting occurs.
+     - the bench run ``adapt_hold`` with the core-side assertion
+   * - E4
+     - The interface check reads ``rtl/``, which stays at release 1.0, while
+       the interface description gives release 1.1, so the check either
+       fails on ``ADAPT_HOLD`` or passes without seeing it. Its bad case puts
+       ``ERR_CONFIG`` at 0x06, where ``ADAPT_HOLD`` now is.
+     - medium
+     - The check reads the released RTL with the ECO patches, probes
+       ``ADAPT_HOLD`` on its own register, and the bad case uses 0x07.
+     - ``make check-interface`` and its four bad cases
+   * - E5
+     - The array's hold margin is +2.1 ps on the tile's views and +2.0 ps in
+       flat shift timing (run r1). A boundary arc of the ECO tile that moves
+       by a few ps can break it.
+     - high
+     - The ECO tile's boundary arcs are compared with release 1.0's view for
+       view, and the array is signed off again on the ECO tile's views and
+       netlist, with an ECO stage of its own if its boundary timing moves.
+     - the views comparison in the ECO run record; sign-off of
+       ``axc_array_eco``
+   * - E6
+     - The specification defines a register write only as applied in the
+       cycle in which the core side serves it (``ERR_CONFIG``). For
+       ``ADAPT_HOLD`` that leaves open whether an update applied in the same
+       cycle follows the old or the new value.
+     - medium
+     - The register holds the new value from the cycle after the serve
+       cycle, so an update in the serve cycle follows the old value. The
+       interface description lists the case among the requests that meet.
+     - the bench run ``adapt_hold`` with the core-side assertion
+   * - E7
+     - A hold set while ``adapt`` is 0, and the resets of one domain alone,
+       were not stated for the new register.
+     - low
+     - An update needs both ``adapt`` and a clear hold bit, and the register
+       keeps its value whatever ``adapt`` is. ``rst_n`` clears it and
+       ``ring_rst_n`` does not.
+     - the bench run ``adapt_hold``: a hold written while ``adapt`` is 0,
+       ``rst_n`` alone with a hold set, ``ring_rst_n`` alone during a write

@@ -1,10 +1,35 @@
 include = "signoff/axc_tile.limits.toml"
 design = "designs/axc_tile_eco.json"
 
+# the ECO's layout, and the patched RTL through the tile's own synthesis for equiv
 [files]
-synth = "build/eco/axc_tile/synth/axc_tile.v"
-odb = "build/eco/axc_tile/6_final.odb"
-gds = "build/eco/axc_tile/6_final.gds"
+synth = "build/eco/axc_tile_synth/results/asap7/axc_tile/base/1_2_yosys.v"
+odb = "build/axc_tile/results/asap7/axc_tile/eco/6_final.odb"
+gds = "build/axc_tile/results/asap7/axc_tile/eco/6_final.gds"
+
+# everything of release 1.0 that the ECO must keep
+[frozen]
+start = "build/axc_tile/results/asap7/axc_tile/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+# goals set from the change before it was made: 49 cells and the fill that closes their
+# gaps, the 90 nets that gain or lose a pin, and no loss of the release's margins beyond
+# a few ps
+[[goal]]
+figure = "cells_added"
+max = 120
+
+[[goal]]
+figure = "nets_rerouted"
+max = 95
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
 
 # tile port budgets, derived from the array's in the specification, section Tile port budgets
 [[timing.port]]
@@ -125,18 +150,20 @@ reason = "the state register only ever holds the six encoded states, so no input
 [[fault]]
 name = "r1_lag_two_select"
 patch = "tests/cases/r1_lag_two_select.patch"
+build = "make eco-source"
 fails = "bench:run/test=line"
 
 [[fault]]
 name = "s2_unseen_core_reset"
 patch = "tests/cases/s2_unseen_core_reset.patch"
+build = "make eco-source"
 fails = "bench:run/test=core_reset"
 
-# the committed hand-off views are the ones that the flow writes
+# the committed views of the ECO tile are the ones that the ECO stage writes
 [[rebuilt]]
-committed = "views/axc_tile/*.lib"
-built = "build/abstract/axc_tile/*.lib"
+committed = "views/axc_tile_eco/*.lib"
+built = "build/abstract/axc_tile_eco/*.lib"
 
 [[rebuilt]]
-committed = "views/axc_tile/axc_tile.lef"
-built = "build/abstract/axc_tile/axc_tile.lef"
+committed = "views/axc_tile_eco/axc_tile.lef"
+built = "build/abstract/axc_tile_eco/axc_tile.lef"

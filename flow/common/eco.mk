@@ -16,3 +16,61 @@ eco-source:
 	done
 	rm -rf $(ECO_SOURCE)
 	mv $(ECO_SOURCE).new $(ECO_SOURCE)
+
+# the patched RTL through the tile's own synthesis, for the equivalence check of the ECO
+ECO_SYNTH_WORK := $(abspath $(BUILD))/eco/axc_tile_synth
+ECO_SYNTH_RESULTS := $(ECO_SYNTH_WORK)/results/asap7/axc_tile/base
+
+.PHONY: eco-tile-synth
+eco-tile-synth: eco-source
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/axc_tile/config.mk AXC_ROOT=$(ROOT) \
+		WORK_HOME=$(ECO_SYNTH_WORK) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(TILE_SYNTH_DONT_USE)" \
+		TILE_RTL="$(filter-out $(addprefix $(ECO_SOURCE)/rtl/,axc_array.v axc_ring_master.v axc_sequencer.v),$(sort $(wildcard $(ECO_SOURCE)/rtl/*.v)))" \
+		synth
+
+# the ECO on the release's routed tile, then fill, the threshold-voltage swap, reports and GDS
+# of the flow's own finish, as flow variant eco beside the release
+ECO_TILE_RESULTS := $(TILE_WORK)/results/asap7/axc_tile/eco
+ECO_TILE_LOGS := $(TILE_WORK)/logs/asap7/axc_tile/eco
+ECO_TILE_ABSTRACT := $(abspath $(BUILD))/abstract/axc_tile_eco
+ECO_THREADS ?= $(NUM_CORES)
+
+.PHONY: eco-tile eco-tile-route eco-tile-finish eco-tile-views
+eco-tile:
+	$(MAKE) --no-print-directory eco-tile-route
+	$(MAKE) --no-print-directory eco-tile-finish
+	$(MAKE) --no-print-directory eco-tile-views
+
+eco-tile-route:
+	test -s $(TILE_RESULTS)/6_final.odb
+	mkdir -p $(ECO_TILE_RESULTS) $(ECO_TILE_LOGS)
+	cd $(ECO_TILE_RESULTS) && env ECO_START=$(TILE_RESULTS)/6_final.odb ECO_OUT=$(ECO_TILE_RESULTS) \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLK_ROUTING_LAYER=M4 \
+		$(OPENROAD) -threads $(ECO_THREADS) -no_init -exit $(ROOT)/flow/axc_tile/eco_adapt_hold.tcl \
+		> $(ECO_TILE_LOGS)/5_eco.log 2>&1 || { tail -n 30 $(ECO_TILE_LOGS)/5_eco.log; exit 1; }
+	python3 $(ROOT)/scripts/eco_route_diff.py --touched $(ECO_TILE_RESULTS)/eco_touched.txt --list \
+		$(TILE_RESULTS)/6_final.def $(ECO_TILE_RESULTS)/eco_routed.def > $(ECO_TILE_RESULTS)/eco_route_diff.txt
+	grep -v '^changed\|^new ' $(ECO_TILE_RESULTS)/eco_route_diff.txt
+	cp $(ECO_TILE_RESULTS)/eco_routed.odb $(ECO_TILE_RESULTS)/5_route.odb
+	cp $(TILE_RESULTS)/5_route.sdc $(ECO_TILE_RESULTS)/5_route.sdc
+
+eco-tile-finish:
+	test -s $(ECO_TILE_RESULTS)/5_route.odb
+	$(TILE_FLOW) FLOW_VARIANT=eco do-finish do-gds
+
+eco-tile-views:
+	$(MAKE) --no-print-directory tile-abstract TILE_RESULTS=$(ECO_TILE_RESULTS) TILE_ABSTRACT=$(ECO_TILE_ABSTRACT) ABSTRACT_STAGE=6_final
+
+# the array of the release around the ECO tile: its database as released, its GDS merged
+# again with the ECO tile's
+ECO_ARRAY_RESULTS := $(ARRAY_WORK)/results/asap7/axc_array/eco
+
+.PHONY: eco-array-gds
+eco-array-gds: TILE_VIEWS = $(ECO_TILE_ABSTRACT)
+eco-array-gds: TILE_GDS = $(ECO_TILE_RESULTS)/6_final.gds
+eco-array-gds:
+	test -s $(ECO_TILE_RESULTS)/6_final.gds && test -s $(ECO_TILE_ABSTRACT)/axc_tile.lef
+	rm -rf $(ECO_ARRAY_RESULTS)
+	mkdir -p $(ECO_ARRAY_RESULTS)
+	cd $(ARRAY_RESULTS) && cp 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef $(ECO_ARRAY_RESULTS)/
+	$(ARRAY_FLOW) FLOW_VARIANT=eco do-gds
