@@ -64,7 +64,8 @@
       "+test=ring",
       "+test=transport",
       "+test=extremes",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=adapt_hold"
     ]
   },
   "spec": "doc/specification.rst",

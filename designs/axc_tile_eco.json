@@ -65,7 +65,8 @@
       "+test=ring",
       "+test=transport",
       "+test=extremes",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=adapt_hold"
     ]
   },
   "spec": "doc/specification.rst",

@@ -63,14 +63,16 @@ for key in sorted(set(before) & set(after)):
     if len(old) != len(new):
         changes.append((float("inf"), key))
         continue
-    changes.append((max(abs(a - b) for a, b in zip(old, new)) if old else 0.0, key))
-changes.sort(reverse=True)
-largest = changes[0][0] if changes else 0.0
+    moves = [b - a for a, b in zip(old, new)]
+    changes.append((max(moves, key=abs) if moves else 0.0, key))
+changes.sort(key=lambda item: -abs(item[0]))
+largest = abs(changes[0][0]) if changes else 0.0
 print(f"arcs {len(before)} before, {len(after)} after, {len(missing)} missing, {len(added)} added")
-print(f"largest change {largest:.2f} ps")
+print(f"largest change {largest:.2f} ps, later or larger by at most {max(c for c, _ in changes):+.2f} ps, "
+      f"earlier or smaller by at most {min(c for c, _ in changes):+.2f} ps")
 for change, key in changes[:arguments.show]:
     pin, related, kind, condition, table = key
-    print(f"  {change:7.2f} ps  {pin} from {related} {kind} {table}{' ' + condition if condition else ''}")
+    print(f"  {change:+7.2f} ps  {pin} from {related} {kind} {table}{' ' + condition if condition else ''}")
 for key in missing[:arguments.show]:
     print(f"  missing {key}")
 sys.exit(1 if missing or added else 0)

@@ -24,6 +24,7 @@ COLOURS = {
     "other": (200, 200, 200),
 }
 WHITE = (255, 255, 255)
+MARK = (255, 221, 0)
 OUTLINE = (90, 90, 90)
 
 # registers by name, first match wins
@@ -209,7 +210,7 @@ def write_png(path, width, height, rows):
         png.write(chunk(b"IEND", b""))
 
 
-def draw(path, width, die, ports, cells, pin_units):
+def draw(path, width, die, ports, cells, pin_units, marked=()):
     margin = 8
     die_x0, die_y0, die_x1, die_y1 = die
     scale = (width - 2 * margin) / (die_x1 - die_x0)
@@ -275,6 +276,21 @@ def draw(path, width, die, ports, cells, pin_units):
         for row, column in spots:
             rows[row][column] = colour
 
+    # marked cells in yellow with a black rim, at least five pixels across
+    for cell in marked:
+        x0 = margin + (cell.box[0] - die_x0) * scale
+        x1 = margin + (cell.box[2] - die_x0) * scale
+        y0 = margin + (die_y1 - cell.box[3]) * scale
+        y1 = margin + (die_y1 - cell.box[1]) * scale
+        centre_x, centre_y = (x0 + x1) / 2, (y0 + y1) / 2
+        half_x, half_y = max((x1 - x0) / 2, 2.5), max((y1 - y0) / 2, 2.5)
+        left, right = round(centre_x - half_x), round(centre_x + half_x)
+        top, bottom = round(centre_y - half_y), round(centre_y + half_y)
+        for row in range(max(top, 0), min(bottom, height)):
+            for column in range(max(left, 0), min(right, width)):
+                rim = row in (top, bottom - 1) or column in (left, right - 1)
+                rows[row][column] = (0, 0, 0) if rim else MARK
+
     write_png(path, width, height, rows)
     return width, height
 
@@ -284,13 +300,19 @@ def main():
     parser.add_argument("cells")
     parser.add_argument("picture")
     parser.add_argument("--width", type=int, default=520)
+    parser.add_argument("--mark", help="cells whose names match this expression, drawn on top in yellow")
     args = parser.parse_args()
 
     die, ports, cells = read_cells(args.cells)
     drivers, loads, unnamed = classify(cells)
     pin_units = port_units(ports, drivers, loads)
     report(cells, unnamed)
-    width, height = draw(args.picture, args.width, die, ports, cells, pin_units)
+    marked = [cell for cell in cells if args.mark and re.search(args.mark, cell.name)]
+    if args.mark:
+        print(f"marked cells {len(marked)}")
+        if not marked:
+            raise SystemExit(f"no cell matches {args.mark}")
+    width, height = draw(args.picture, args.width, die, ports, cells, pin_units, marked)
     print(f"picture {args.picture} {width}x{height}")
 
 

@@ -28,6 +28,7 @@ min = 0.0
 name = "axc_tile"
 lef = "build/abstract/axc_tile_eco/axc_tile.lef"
 gds = "build/axc_tile/results/asap7/axc_tile/eco/6_final.gds"
+report = "build/signoff/axc_tile_eco/report.json"
 lib = { slow = "build/abstract/axc_tile_eco/axc_tile_slow.lib", typical = "build/abstract/axc_tile_eco/axc_tile_typical.lib", fast = "build/abstract/axc_tile_eco/axc_tile_fast.lib" }
 
 # budgets the locked list leaves to the project: scan ports, and every port in shift,

@@ -11,6 +11,9 @@ gds = "build/axc_tile/results/asap7/axc_tile/eco/6_final.gds"
 [frozen]
 start = "build/axc_tile/results/asap7/axc_tile/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_ring_core.adapt_hold[0]$_SDFFE_PN0P_", "u_ring_core.adapt_hold[1]$_SDFFE_PN0P_",
+          "u_ring_core.adapt_hold[2]$_SDFFE_PN0P_", "u_ring_core.adapt_hold[3]$_SDFFE_PN0P_"]
+reason = "the four flops of ADAPT_HOLD are new sinks of the clk tree, on the leaf nearest to them; no clock cell moved or changed"
 
 # goals set from the change before it was made: 49 cells and the fill that closes their
 # gaps, the 90 nets that gain or lose a pin, and no loss of the release's margins beyond
@@ -167,3 +170,9 @@ built = "build/abstract/axc_tile_eco/*.lib"
 [[rebuilt]]
 committed = "views/axc_tile_eco/axc_tile.lef"
 built = "build/abstract/axc_tile_eco/axc_tile.lef"
+
+[[fault]]
+name = "adapt_hold_wrong_pair"
+patch = "tests/cases/adapt_hold_wrong_pair.patch"
+build = "make eco-source"
+fails = "bench:run/test=adapt_hold"

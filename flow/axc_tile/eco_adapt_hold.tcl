@@ -36,10 +36,17 @@ proc pin_net {inst pin} {
 set touched {}
 proc touch {net} { dict set ::touched [$net getName] $net }
 
+# a pin given the net "later" is connected after placement, to the nearest branch of its tree
+set later {}
 proc new_cell {name type args} {
+  if {![string match u_* $name]} { set name u_$name }
   set inst [odb::dbInst_create $::block [master $type] $name]
   if {$inst eq "NULL"} { error "could not create $name" }
   foreach {pin net} $args {
+    if {[lindex $net 0] eq "later"} {
+      lappend ::later [list $inst $pin [lindex $net 1]]
+      continue
+    }
     [$inst findITerm $pin] connect $net
     touch $net
   }
@@ -68,12 +75,42 @@ for {set bit 0} {$bit < 4} {incr bit} {
 }
 set reset_n_inverted [pin_net [find_inst {^u_core_reset\.rst_sync_n\$_DFF_PN0_$}] QN]
 
+# the nets of a buffer tree below a net, in the same polarity
+proc tree {root} {
+  set found {}
+  set queue [list [list $root 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net inverted
+    if {[dict exists $found [$net getName]]} continue
+    dict set found [$net getName] [list $net $inverted]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set type [[[$term getInst] getMaster] getName]
+      set flip [regexp {^INV} $type]
+      if {!$flip && ![regexp {^(BUF|HB)} $type]} continue
+      foreach output [[$term getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$inverted ^ $flip}]]
+        }
+      }
+    }
+  }
+  set same {}
+  dict for {name item} $found { if {[lindex $item 1] == 0} { lappend same [lindex $item 0] } }
+  return $same
+}
+set branches(reset) [tree $reset_n_inverted]
+set branches(scan_enable) [tree [[$block findBTerm scan_en] getNet]]
+set branches(clock) {}
+foreach candidate [$block getNets] {
+  if {[regexp {^clknet_leaf_[0-9]+_clk_regs$} [$candidate getName]]} { lappend branches(clock) $candidate }
+}
+
 # the four flops join scan chain after window[0], and the clock leaf of window[1]
 set chain_from [find_inst {^u_ring_core\.window\\\[0\\\]\$}]
 set chain_to [find_inst {^u_ring_core\.window\\\[1\\\]\$}]
-set clock [pin_net $chain_to CLK]
-# scan enable from the smallest branch nearby, so that fewer pins are routed again
-set scan_enable [pin_net [find_inst {^u_ring_core\.ready\$}] SE]
+
 set scan_from [pin_net $chain_from QN]
 if {[[$chain_to findITerm SI] getNet] ne $scan_from} { error "window\[1\] does not follow window\[0\] in its chain" }
 touch $scan_from
@@ -105,8 +142,8 @@ for {set bit 0} {$bit < 4} {incr bit} {
   set kept [new_net "eco_adapt_hold_kept_$bit"]
   set next [new_net "eco_adapt_hold_next_$bit"]
   new_cell "eco_adapt_hold_kept_$bit" AO22x1 A1 $write_enable A2 $data_n($bit) B1 $write_enable_n B2 $held_n($bit) Y $kept
-  new_cell "eco_adapt_hold_next_$bit" NOR2x1 A $reset_n_inverted B $kept Y $next
-  set flop [new_cell "u_ring_core.adapt_hold\\\[$bit\\\]\$_SDFFE_PN0P_" SDFHx1 CLK $clock D $next SE $scan_enable SI $previous QN $held_n($bit)]
+  new_cell "eco_adapt_hold_next_$bit" NOR2x1 A {later reset} B $kept Y $next
+  set flop [new_cell "u_ring_core.adapt_hold\\\[$bit\\\]\$_SDFFE_PN0P_" SDFHx1 CLK {later clock} D $next SE {later scan_enable} SI $previous QN $held_n($bit)]
   set flops($bit) $flop
   set previous $held_n($bit)
 }
@@ -130,7 +167,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
 # bank enables: each bank of output pair q stops while bit q is set, except in reset
 for {set pair 0} {$pair < 4} {incr pair} {
   set allow [new_net "eco_adapt_hold_allow_$pair"]
-  new_cell "eco_adapt_hold_allow_$pair" OR2x2 A $held_n($pair) B $reset_n_inverted Y $allow
+  new_cell "eco_adapt_hold_allow_$pair" OR2x2 A $held_n($pair) B {later reset} Y $allow
   for {set bank 0} {$bank < 4} {incr bank} {
     set gate [find_inst "^u_datapath\\.g_bank_row\\\\\\\[$pair\\\\\\\]\\.g_bank\\\\\\\[$bank\\\\\\\]\\.u_bank\\.u_gate\\.u_icg\$"]
     set old [pin_net $gate ENA]
@@ -142,10 +179,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
 }
 
 close $report
-puts "eco: [llength [dict keys $touched]] nets touched"
-set listing [open $::env(ECO_OUT)/eco_touched.txt w]
-foreach name [lsort [dict keys $touched]] { puts $listing $name }
-close $listing
+puts "eco: [llength [dict keys $touched]] nets touched before the trees are joined"
 
 # placement: each new cell replaces the fill nearest to the cells that it connects to, and
 # fill closes the gaps; no other cell moves
@@ -166,7 +200,6 @@ proc target {inst {fanout 12}} {
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > $fanout} continue
-    if {$net in [list $::reset_n_inverted $::scan_enable]} continue
     foreach other [$net getITerms] {
       set neighbour [$other getInst]
       if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} continue
@@ -281,11 +314,36 @@ set order {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "NONE"} continue
   set name [$inst getName]
-  set rank [expr {[string match eco_adapt_hold_enable_* $name] ? 0 : ([string match eco_adapt_hold_allow_* $name] ? 2 : 1)}]
+  set rank [expr {[string match u_eco_adapt_hold_enable_* $name] ? 0 : ([string match u_eco_adapt_hold_allow_* $name] ? 2 : 1)}]
   lappend order [list $rank $name $inst]
 }
 foreach item [lsort -integer -index 0 $order] { place_on_fill [lindex $item 2] }
 close $report
+
+# reset, scan enable and clock from the nearest branch of their trees, so that no long wire
+# hangs on one branch and no far tree changes its load
+foreach item $later {
+  lassign $item inst pin kind
+  lassign [$inst getLocation] x y
+  set best {}
+  foreach candidate $branches($kind) {
+    foreach term [$candidate getITerms] {
+      if {![$term isOutputSignal]} continue
+      lassign [[$term getInst] getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $candidate] }
+    }
+  }
+  if {$best eq {}} { error "no $kind branch for [$inst getName]" }
+  set chosen [lindex $best 1]
+  [$inst findITerm $pin] connect $chosen
+  touch $chosen
+  puts "eco: [$inst getName]/$pin on $kind branch [$chosen getName], [expr {[lindex $best 0] / 1000.0}] um from its driver"
+}
+set listing [open $::env(ECO_OUT)/eco_touched.txt w]
+foreach name [lsort [dict keys $touched]] { puts $listing $name }
+close $listing
+
 global_connect
 check_placement -verbose
 
@@ -308,7 +366,31 @@ foreach net [dict values $touched] {
 # reads about 100 spacing markers between the clock roots' wider wires and the rails, which
 # sign-off's rule deck passes, and later iterations would route those clock nets again.
 global_route -end_incremental -congestion_report_file $::env(ECO_OUT)/eco_congestion.rpt
-detailed_route -droute_end_iter 2 -verbose 1 -output_drc $::env(ECO_OUT)/eco_route_drc.rpt -drc_report_iter_step 1
+
+# markers on a net that the ECO routes: that net loses its wires again and the three passes
+# repeat, at most three times
+proc routed_markers {report} {
+  set found {}
+  set input [open $report]
+  foreach line [split [read $input] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source [split [string trim $sources] " "] {
+      if {[regexp {^net:(.*)$} $source -> name] && [dict exists $::touched $name]} { dict set found $name 1 }
+    }
+  }
+  close $input
+  return [dict keys $found]
+}
+for {set round 1} {1} {incr round} {
+  detailed_route -droute_end_iter 2 -verbose 1 -output_drc $::env(ECO_OUT)/eco_route_drc.rpt
+  set marked [routed_markers $::env(ECO_OUT)/eco_route_drc.rpt]
+  puts "eco: routing round $round, [llength $marked] routed nets with markers: [lrange $marked 0 9]"
+  if {![llength $marked] || $round == 3} break
+  foreach name $marked {
+    set wire [[dict get $touched $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
 
 foreach item $fill {
   lassign $item name master location orient status

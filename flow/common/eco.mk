@@ -71,6 +71,22 @@ eco-array-gds: TILE_GDS = $(ECO_TILE_RESULTS)/6_final.gds
 eco-array-gds:
 	test -s $(ECO_TILE_RESULTS)/6_final.gds && test -s $(ECO_TILE_ABSTRACT)/axc_tile.lef
 	rm -rf $(ECO_ARRAY_RESULTS)
-	mkdir -p $(ECO_ARRAY_RESULTS)
+	mkdir -p $(ECO_ARRAY_RESULTS) $(ARRAY_WORK)/logs/asap7/axc_array/eco
 	cd $(ARRAY_RESULTS) && cp 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef $(ECO_ARRAY_RESULTS)/
 	$(ARRAY_FLOW) FLOW_VARIANT=eco do-gds
+
+# the project's own checks on the ECO levels, in a folder of their own
+ECO_CHECK_OUT := $(abspath $(BUILD))/checks_eco
+ECO_CHECK_VARS = TILE_RESULTS=$(ECO_TILE_RESULTS) TILE_ABSTRACT=$(ECO_TILE_ABSTRACT) TILE_GDS=$(ECO_TILE_RESULTS)/6_final.gds \
+	ARRAY_RESULTS=$(ECO_ARRAY_RESULTS) ARRAY_ABSTRACT=$(abspath $(BUILD))/abstract/axc_array_eco \
+	SIGNOFF_CHECK_OUT=$(ECO_CHECK_OUT) CHECK_OUT=$(ECO_CHECK_OUT)
+
+.PHONY: eco-checks eco-check-reset-x
+eco-check-reset-x: eco-source
+	BUILD=$(abspath $(BUILD))/eco scripts/check_reset_x.sh $(ECO_SOURCE)/rtl
+
+eco-checks:
+	$(MAKE) --no-print-directory -j 1 -k eco-check-reset-x \
+		check-scan-shift check-vt-share check-floorplan CHECK_STAGE=6_final LAYOUT_STAGE=6_final \
+		check-floorplan-array check-scan-shift-array check-clock-tile check-clock-array check-flat check-views \
+		check-views-array $(ECO_CHECK_VARS)
