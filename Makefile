@@ -181,10 +181,15 @@ test-check-reset-x:
 
 # sign-off groups that need no layout
 SIGNOFF_CORES ?= 8
-.PHONY: ci-function
+.PHONY: ci-function ci-function-eco
 ci-function:
 	signoff run signoff/axc_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_tile_function
 	signoff run signoff/axc_array.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_array_function
+
+# the same groups of release 1.1's ECO levels, on the patched copies of RTL, model and bench
+ci-function-eco: eco-source
+	signoff run signoff/axc_tile_eco.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_tile_eco_function
+	signoff run signoff/axc_array_eco.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_array_eco_function
 
 # constraints and taps of both levels, on the placed tile and the synthesized top, side by side
 .PHONY: ci-early
@@ -219,24 +224,25 @@ ci-tile-checks:
 	$(MAKE) --no-print-directory check-scan-shift check-vt-share test-check-scan-shift test-check-vt-share CHECK_STAGE=3_3_place_gp
 
 ci-reset:
-	$(MAKE) --no-print-directory check-reset-x test-check-reset-x check-interface test-check-interface
+	$(MAKE) --no-print-directory check-reset-x test-check-reset-x eco-check-reset-x check-interface test-check-interface
 
-# The test command: three parts side by side, each with its own log, printed in turn at the
-# end: sign-off's function groups on both levels, the four-state reset simulation with the
-# interface check, and the layout part. The function groups take 6 threads and the tile flow 8.
+# The test command: four parts side by side, each with its own log, printed in turn at the
+# end: sign-off's function groups on both levels of release 1.0, the same on release 1.1's ECO
+# levels, the four-state reset simulation with the interface check, and the layout part. Each
+# function part takes 4 threads and the tile flow 8.
 CI_LOG = $(BUILD)/ci
 .PHONY: ci
 ci:
 	rm -rf $(CI_LOG)
 	mkdir -p $(CI_LOG) $(BUILD)/signoff
 	@start=$$(date +%s); \
-	for part in function reset layout; do \
-		target=ci-$$part; [ $$part = function ] && target="ci-function SIGNOFF_CORES=6"; \
+	for part in function function-eco reset layout; do \
+		target=ci-$$part; case $$part in function*) target="ci-$$part SIGNOFF_CORES=4";; esac; \
 		( begin=$$(date +%s); $(MAKE) --no-print-directory $$target > $(CI_LOG)/$$part.log 2>&1; \
 			echo $$? > $(CI_LOG)/$$part.status; \
 			echo "$$part: $$(( $$(date +%s) - begin )) s" > $(CI_LOG)/$$part.time ) & \
 	done; wait; \
-	status=0; for part in function reset layout; do \
+	status=0; for part in function function-eco reset layout; do \
 		echo "==== $$part ($$(cat $(CI_LOG)/$$part.time), exit $$(cat $(CI_LOG)/$$part.status))"; \
 		cat $(CI_LOG)/$$part.log; \
 		[ "$$(cat $(CI_LOG)/$$part.status)" = 0 ] || status=1; \

@@ -118,9 +118,9 @@ build = "make eco-source"
 fails = "bench:run/test=ring"
 
 # gatesim would need the patched RTL synthesised and laid out again, so the four-state reset
-# simulation, which reads the RTL, judges this one
+# simulation of release 1.1's RTL (the ECO patches applied), judges this one
 [[fault]]
 name = "r4_bank_gate_without_reset"
-patch = "tests/cases/reset_x_gate_without_reset.patch"
-command = "make check-reset-x"
+patch = "tests/cases/reset_x_gate_without_reset_eco.patch"
+command = "make eco-check-reset-x"
 says = "unknown dec_level"

@@ -4,8 +4,15 @@ ECO_SOURCE := $(abspath $(BUILD))/eco/source
 # in this order: the change, its core-side assertion, then model and bench
 ECO_PATCHES := $(wildcard $(addprefix $(ROOT)/eco/adapt_hold_,rtl.patch assert.patch model.patch tb.patch))
 
+# Parts of make ci that run side by side each ask for the copy, so it is made under a lock, and
+# a copy equal to the one in place leaves that one untouched for the runs that read it.
 .PHONY: eco-source
 eco-source:
+	mkdir -p $(dir $(ECO_SOURCE))
+	@flock $(ECO_SOURCE).lock $(MAKE) --no-print-directory eco-source-locked
+
+.PHONY: eco-source-locked
+eco-source-locked:
 	rm -rf $(ECO_SOURCE).new
 	mkdir -p $(ECO_SOURCE).new
 	cp -r $(ROOT)/rtl $(ROOT)/tb $(ROOT)/model $(ECO_SOURCE).new/
@@ -14,8 +21,11 @@ eco-source:
 			|| { echo "FAIL eco-source: $$patch does not apply"; exit 1; }; \
 		echo "applied $$(basename $$patch)"; \
 	done
-	rm -rf $(ECO_SOURCE)
-	mv $(ECO_SOURCE).new $(ECO_SOURCE)
+	@if [ -d $(ECO_SOURCE) ] && diff -r -q $(ECO_SOURCE) $(ECO_SOURCE).new > /dev/null; then \
+		rm -rf $(ECO_SOURCE).new; echo "eco-source: the copy in place is unchanged"; \
+	else \
+		rm -rf $(ECO_SOURCE) && mv $(ECO_SOURCE).new $(ECO_SOURCE) && echo "eco-source: new copy in $(ECO_SOURCE)"; \
+	fi
 
 # the patched RTL through the tile's own synthesis, for the equivalence check of the ECO
 ECO_SYNTH_WORK := $(abspath $(BUILD))/eco/axc_tile_synth
@@ -90,3 +100,12 @@ eco-checks:
 		check-scan-shift check-vt-share check-floorplan CHECK_STAGE=6_final LAYOUT_STAGE=6_final \
 		check-floorplan-array check-scan-shift-array check-clock-tile check-clock-array check-flat check-views \
 		check-views-array $(ECO_CHECK_VARS)
+
+# release 1.1's hand-off: the ECO tile and the array around it, from their databases, views and
+# the ECO configurations' sign-off, with the same load check and its bad cases; the manifest
+# compares the layout and the tile's views with release 1.0's
+.PHONY: eco-handoff
+eco-handoff:
+	$(MAKE) --no-print-directory handoff $(ECO_CHECK_VARS) HANDOFF=$(abspath $(BUILD))/handoff_eco \
+		HANDOFF_SDC=$(abspath $(BUILD))/handoff_sdc_eco HANDOFF_SIGNOFF_SUFFIX=_eco \
+		LOAD_SCRATCH=/tmp/axc_handoff_load_eco

@@ -1,7 +1,9 @@
 ARRAY_ABSTRACT := $(abspath $(BUILD))/abstract/axc_array
 PYTHON ?= python3
-HANDOFF := $(abspath $(BUILD))/handoff
+HANDOFF ?= $(abspath $(BUILD))/handoff
 HANDOFF_SIGNOFF ?= $(abspath $(BUILD))/signoff
+# sign-off's folder of a level is its name and this suffix (_eco for release 1.1's ECO levels)
+HANDOFF_SIGNOFF_SUFFIX ?=
 VIEW_CORNERS := slow typical fast
 ARRAY_VIEWS := $(ARRAY_ABSTRACT)/axc_array.lef \
 	$(foreach corner,$(VIEW_CORNERS),$(ARRAY_ABSTRACT)/axc_array_$(corner).lib $(ARRAY_ABSTRACT)/axc_array_$(corner)_nominal.lib)
@@ -131,7 +133,7 @@ handoff-sdc:
 			base=$(HANDOFF_SDC)/$$level/$${level}_$${mode}_$$corner; \
 			{ env HANDOFF_SDC_SOURCE=$(ROOT)/constraints/$${level}_$$mode.sdc HANDOFF_SDC_OUT=$$base.sdc \
 				HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" HANDOFF_ODB=$$results/6_final.odb \
-				HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$$level/parasitics/$$corner.spef HANDOFF_RUN=$(HANDOFF_RUN) \
+				HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$$level$(HANDOFF_SIGNOFF_SUFFIX)/parasitics/$$corner.spef HANDOFF_RUN=$(HANDOFF_RUN) \
 				$(OPENROAD) -threads 1 -no_init -exit $(ROOT)/scripts/handoff_sdc.tcl > $$base.log 2>&1; \
 				echo $$? > $$base.status; } & \
 		done; done; \
@@ -159,9 +161,9 @@ handoff: $(ARRAY_VIEWS)
 	fi
 	@status=0; for level in axc_tile axc_array; do \
 		for corner in SS TT FF; do \
-			spef=$(HANDOFF_SIGNOFF)/$$level/parasitics/$$corner.spef; \
+			spef=$(HANDOFF_SIGNOFF)/$$level$(HANDOFF_SIGNOFF_SUFFIX)/parasitics/$$corner.spef; \
 			test -s $$spef || { echo "FAIL handoff: no $$spef (make signoff-levels)"; status=1; continue; }; \
-			cmp -s $$spef $(HANDOFF_SIGNOFF)/$$level/parasitics/SS.spef \
+			cmp -s $$spef $(HANDOFF_SIGNOFF)/$$level$(HANDOFF_SIGNOFF_SUFFIX)/parasitics/SS.spef \
 				|| { echo "FAIL handoff: $$level's $$corner parasitics differ from SS, so one SPEF can't serve"; status=1; }; \
 		done; \
 	done; exit $$status
@@ -174,7 +176,7 @@ handoff: $(ARRAY_VIEWS)
 		cp $$results/6_final.gds $$out/$$level.gds; \
 		cp $$views/$$level.lef $$out/; \
 		for corner in $(VIEW_CORNERS); do cp $$views/$${level}_$$corner.lib $$views/$${level}_$${corner}_nominal.lib $$out/; done; \
-		cp $(HANDOFF_SIGNOFF)/$$level/parasitics/SS.spef $$out/$$level.spef; \
+		cp $(HANDOFF_SIGNOFF)/$$level$(HANDOFF_SIGNOFF_SUFFIX)/parasitics/SS.spef $$out/$$level.spef; \
 		cp $(HANDOFF_SDC)/$$level/*.sdc $$out/; \
 		cp $$results/6_final.def $$out/$$level.def; \
 		log=$$(mktemp); \
@@ -273,7 +275,7 @@ define handoff_load
 			IFS=: read -r side check <<< "$$pair2"; \
 			own=$$(awk -v side=$$side '$$1 == "slack" && $$5 == side { print $$6 }' $$log); \
 			signoff=$$($(PYTHON) -c "import json, sys; print(json.load(open(sys.argv[1]))['figures'][sys.argv[2]])" \
-				$(HANDOFF_SIGNOFF)/$$level/report.json $${check}_slack_$${mode}_$${corner}_ns) || { status=1; continue; }; \
+				$(HANDOFF_SIGNOFF)/$$level$(HANDOFF_SIGNOFF_SUFFIX)/report.json $${check}_slack_$${mode}_$${corner}_ns) || { status=1; continue; }; \
 			awk -v own="$$own" -v signoff="$$signoff" -v tolerance=$(LOAD_TOLERANCE_NS) -v label="$$level $$mode $$corner $$check" \
 				'BEGIN { off = own - signoff; verdict = (own == "" || off > tolerance || off < -tolerance) ? "FAIL" : "PASS"; \
 				printf "%s load %s: %.1f ps, sign-off %.1f ps, off by %+.2f ps\n", verdict, label, own * 1000, signoff * 1000, off * 1000; exit verdict == "FAIL" }' || status=1; \
