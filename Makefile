@@ -224,7 +224,8 @@ ci-tile-checks:
 	$(MAKE) --no-print-directory check-scan-shift check-vt-share test-check-scan-shift test-check-vt-share CHECK_STAGE=3_3_place_gp
 
 ci-reset:
-	$(MAKE) --no-print-directory check-reset-x test-check-reset-x eco-check-reset-x check-interface test-check-interface
+	$(MAKE) --no-print-directory check-reset-x test-check-reset-x eco-check-reset-x check-interface test-check-interface \
+		test-eco-markers
 
 # The test command: four parts side by side, each with its own log, printed in turn at the
 # end: sign-off's function groups on both levels of release 1.0, the same on release 1.1's ECO

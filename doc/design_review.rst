@@ -271,9 +271,12 @@ before the patches were written. Each finding is covered as listed.
        of the clock tree as a change, so an ECO that replaces fill and adds
        flops fails it, while a broad exception would hide a real move.
      - medium
-     - The ECO configuration names each exception: the four new flops as
-       sinks of the tree, and the fill cells that the new cells replace,
-       by name.
+     - The ECO configuration names each exception with its reason: the four
+       new flops as sinks of the tree. No start cell is removed or moved:
+       the new cells take fill sites, whose fill the check does not count,
+       and the cells that the threshold-voltage swap resizes keep their
+       place and footprint, which the check passed without an exception
+       (run e1), so nothing else is named.
      - ``frozen`` in the ECO tile's sign-off
    * - E3
      - The core-side cycle in which a write of ``ADAPT_HOLD`` is served is

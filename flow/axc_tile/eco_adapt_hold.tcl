@@ -4,6 +4,7 @@
 read_db $::env(ECO_START)
 set db [ord::get_db]
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 
 # the global router follows the edits from here on, so that only nets that change are routed
 source $::env(PLATFORM_DIR)/fastroute.tcl
@@ -367,29 +368,53 @@ foreach net [dict values $touched] {
 # sign-off's rule deck passes, and later iterations would route those clock nets again.
 global_route -end_incremental -congestion_report_file $::env(ECO_OUT)/eco_congestion.rpt
 
-# markers on a net that the ECO routes: that net loses its wires again and the three passes
-# repeat, at most three times
-proc routed_markers {report} {
-  set found {}
-  set input [open $report]
-  foreach line [split [read $input] \n] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-    foreach source [split [string trim $sources] " "] {
-      if {[regexp {^net:(.*)$} $source -> name] && [dict exists $::touched $name]} { dict set found $name 1 }
-    }
+# The clock tree's roots carry non-default rules of the default width and double spacing, and the
+# release's routing reads about 90 markers between those wires and the rails or cells beside them,
+# which the kit's rules and sign-off's deck pass. The router would mend them by routing those clock
+# nets again, so each rule's spacing is set to its layer's own while the router works and put back
+# after it. With the rule taken off the nets instead, the router wrote their wires again as wires
+# of the default rule, the same shapes but 38 more nets with other wiring (run e1). Without those
+# markers the router may run its later passes, which mend what its first passes leave on the nets
+# that it routes. A marker left on a net that the ECO routed stops the stage (make
+# test-eco-markers reads a report).
+set spacings {}
+foreach rule [$block getNonDefaultRules] {
+  foreach layer [$tech getLayers] {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL" || [$layer getType] ne "ROUTING"} continue
+    lappend spacings [list $layer_rule [$layer_rule getSpacing]]
+    $layer_rule setSpacing [$layer getSpacing]
   }
-  close $input
-  return [dict keys $found]
 }
-for {set round 1} {1} {incr round} {
-  detailed_route -droute_end_iter 2 -verbose 1 -output_drc $::env(ECO_OUT)/eco_route_drc.rpt
-  set marked [routed_markers $::env(ECO_OUT)/eco_route_drc.rpt]
-  puts "eco: routing round $round, [llength $marked] routed nets with markers: [lrange $marked 0 9]"
-  if {![llength $marked] || $round == 3} break
-  foreach name $marked {
-    set wire [[dict get $touched $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
+puts "eco: [llength $spacings] layer rules of [llength [$block getNonDefaultRules]] non-default rules at their layers' spacing while routing"
+# The router writes the wires of the nets with a rule again, with the same shapes but other flags
+# on their pin vias (38 nets more with other wiring in sign-off's count, run e1), so a copy of each
+# such wire, held apart from its net, takes its place again after routing.
+set kept_wires {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+  if {[dict exists $touched [$net getName]]} { error "[$net getName] has a non-default rule and is routed again" }
+  set copy [odb::dbWire_create $block]
+  $copy append [$net getWire]
+  lappend kept_wires [list $net $copy]
+}
+source [file join [file dirname [info script]] eco_markers.tcl]
+detailed_route -droute_end_iter 20 -verbose 1 -output_drc $::env(ECO_OUT)/eco_route_drc.rpt
+foreach item $spacings {
+  lassign $item layer_rule spacing
+  $layer_rule setSpacing $spacing
+}
+foreach item $kept_wires {
+  lassign $item net copy
+  odb::dbWire_destroy [$net getWire]
+  $copy attach $net
+}
+puts "eco: the wires of [llength $kept_wires] nets with a non-default rule put back as they were"
+set markers [routed_markers $::env(ECO_OUT)/eco_route_drc.rpt]
+puts "eco: [llength $markers] markers on routed nets"
+if {[llength $markers]} {
+  foreach marker $markers { puts "eco: marker on $marker" }
+  error "markers on nets that the ECO routed"
 }
 
 foreach item $fill {

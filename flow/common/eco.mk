@@ -109,3 +109,8 @@ eco-handoff:
 	$(MAKE) --no-print-directory handoff $(ECO_CHECK_VARS) HANDOFF=$(abspath $(BUILD))/handoff_eco \
 		HANDOFF_SDC=$(abspath $(BUILD))/handoff_sdc_eco HANDOFF_SIGNOFF_SUFFIX=_eco \
 		LOAD_SCRATCH=/tmp/axc_handoff_load_eco
+
+# the ECO stage's reading of the router's markers, on a report excerpt and a cut report
+.PHONY: test-eco-markers
+test-eco-markers:
+	tclsh $(ROOT)/tests/cases/eco_route_markers.tcl $(ROOT)/flow/axc_tile/eco_markers.tcl $(ROOT)/tests/cases
