@@ -29,3 +29,18 @@ axc_tile,setup_slack_ns,0.005488
 axc_tile,synth_cells,28182
 axc_tile,timed_endpoints,10564
 axc_tile,wire_length_um,146815
+axc_tile_eco,bench_bubble_symbols_per_kcycle,999
+axc_tile_eco,bench_symbols_per_kcycle,1000
+axc_tile_eco,cell_area_um2,3753.42
+axc_tile_eco,core_area_um2,6259.37
+axc_tile_eco,die_area_um2,6569.16
+axc_tile_eco,excepted_endpoints,624
+axc_tile_eco,exceptions,22
+axc_tile_eco,hold_slack_ns,0.006658
+axc_tile_eco,max_delays_ns,1
+axc_tile_eco,period_ns,1
+axc_tile_eco,power_mw,15.3683
+axc_tile_eco,setup_slack_ns,0.005103
+axc_tile_eco,synth_cells,27274
+axc_tile_eco,timed_endpoints,10580
+axc_tile_eco,wire_length_um,147709
