@@ -13,7 +13,11 @@ is checked at TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 The delivered tile and array are those of release 1.0 (run r1), built by
 ``make signoff`` in one piece on a clean checkout of commit ``0f4ed3f``, with
 both levels signed off under the release bars and every project check passed.
-The tile is identical to that of runs t06 and s02. Every figure below names
+The tile is identical to that of runs t06 and s02. Release 1.0.1 (commit
+``7724395``, run r2) hands off the same layout, rebuilt from a clean checkout
+with the same DEF, GDS and tile views by content checksum, with SDCs that
+hold their port delays as numbers, one SPEF a level and a load check in plain
+OpenSTA (section Hand-off files). Every figure below names
 the run that produced it, as listed in the repository's run table (Runs).
 Functions, registers and cycle timing are given in the Viking-AXC
 specification and the Viking-AXC interface description and are not repeated
@@ -295,7 +299,12 @@ chains         clock        top flops flops a tile total    ``scan_out``
 8              ``ring_clk`` 69        89           1,137    inverted
 ============== ============ ========= ============ ======== ==================
 
-These are the lengths of the gate-level shift through the array of run r1. A
+These are the lengths of the gate-level shift through the array of run r1.
+Release 1.1's ECO (run e1) stitches the four flops of ``ADAPT_HOLD`` into
+chain 5 of each tile, which then shifts through 300 flops, not inverted, in
+the gate-level shift of the ECO tile; the other chains keep their lengths.
+Chain 5 of the array then counts 42 + 12 x 300 = 3,642 flops; the array's
+shift with the ECO tiles has not been run yet. A
 tile alone inverts chains 1, 3, 4, 6, 7 and 8 (run r1). The RTL drives
 ``scan_out`` low and holds no chains, since the flow stitches them after
 global placement, so a scan simulation of the chip must use the handed-off

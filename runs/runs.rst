@@ -32,5 +32,7 @@ c05    array   views check       -             -        -         -          -  
 c06    both    views check       -             -        -         -          -     -
 r1     tile    routed, sign-off  +5.5          0        +6.8      0          0     6,259
 r1     array   routed, sign-off  +136.3        0        +2.1      0          0     107,020
+r2     tile    routed, sign-off  +5.5          0        +6.8      0          0     6,259
+r2     array   routed, sign-off  +136.3        0        +2.1      0          0     107,020
 e1     tile    ECO, sign-off     +5.1          0        +6.7      0          0     6,259
 ====== ======= ================= ============= ======== ========= ========== ===== ================

@@ -22,6 +22,25 @@ The routed array of release 1.0 (962 um by 111 um): tile outlines in dark
 grey, tile pins in green, the top's cells in blue, clock wires in red and the
 M7 to M9 straps in pale violet (`make array-picture`).
 
+## Release 1.0.1
+
+Release 1.0.1 is commit `7724395` (run r2). It keeps the layout of release
+1.0 and corrects its hand-off, which now loads without this machine's
+sign-off tool: SDCs with the port delays resolved to numbers, one a level,
+mode and corner; one SPEF a level, since the kit's one RC set serves SS, TT
+and FF; a manifest that names a clean commit; and `make check-handoff-load`,
+which times each level, mode and corner from the hand-off alone in plain
+OpenSTA. On a fresh clone of the commit, with an empty `build/` and `HOME`,
+`make signoff SIGNOFF_RELEASE=--release` was run in one piece: both levels
+passed sign-off under the release bars (`SIGNOFF PASS`, 30 checks at
+`axc_tile` and 31 at `axc_array`, the locked limits and the record of run r1
+compared), and the project checks passed up to the array's views. The
+array's views check, its bad case and `make handoff HANDOFF_RUN=r2` were
+still running when this was written (records in `runs/r2_release_1_0_1.rst`),
+so release 1.0.1 is not yet complete. The DEF and GDS of both levels and
+the tile's views equal release 1.0's by content checksum, so release 1.0's figures below stand, and
+nothing was recorded.
+
 ## Release 1.0
 
 Release 1.0 is commit `0f4ed3f` (run r1). On a fresh clone of it, with an
@@ -67,6 +86,16 @@ changes what the flow builds.
 - Synthesis merges the `dec_level` flops with `dec_soft` bits 9:6, so one flop
   drives two output pins.
 
+- Release 1.1 (the tile register `ADAPT_HOLD`, made as an ECO on the
+  released tile) is not released yet. Its RTL, model and bench changes are
+  patches in `eco/`, and the function groups of both ECO configurations pass
+  in `make ci`. The ECO tile signs off (`SIGNOFF PASS axc_tile_eco`, run e1,
+  `runs/e1_adapt_hold_eco.rst`), with boundary arcs up to 6.3 ps later at SS
+  and 1.3 ps earlier at FF than release 1.0's. Not yet run: the sign-off of
+  the array around the ECO tile (`axc_array_eco`), the project's checks on
+  the ECO levels (`make eco-checks`), the release run of one commit with all
+  four configurations, and the hand-off of 1.1.
+
 The integration notes (`doc/integration.rst`, section Open weaknesses) give
 the first four with their figures and runs.
 
@@ -76,16 +105,20 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD
 flow scripts in `$FLOW_HOME` with the asap7 platform, OpenROAD, OpenSTA,
 Yosys, Verilator, Icarus Verilog and KLayout. The test command is `make ci`,
 which `.ci/run` calls after installing what is missing: sign-off's function
-groups on both levels, the four-state reset simulation, the interface check
-against the RTL, and the tile through global placement with its layout
+groups on both levels, the four-state reset simulation of both releases'
+RTL, the interface check against release 1.1's RTL (the released RTL with
+the ECO patches), the ECO stage's reading of router markers, and the tile through global placement with its layout
 checks, views and `signoff run --early` on both levels, each check with its
-bad cases. It took 13.6 minutes on a clean clone of commit `4d0737a` with an
-empty `HOME`.
+bad cases, and the same function groups on release 1.1's ECO
+configurations. On a clean clone of commit `57794ea` with an empty `HOME` it
+took 43 minutes while a release run and other work loaded the machine; commit
+`4d0737a`, without the ECO groups, took 13.6 minutes on a machine of its own.
 
 | target | result |
 |---|---|
 | `make tile-final`, `make final-array` | each level routed to GDS in `build/` |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then every project check; `SIGNOFF_RECORD=--record` and `SIGNOFF_RELEASE=--release` add the record and the release bars |
+| `make signoff` | both levels from a clean checkout to GDS, release 1.1's ECO on the routed tile and the array's GDS around it, `signoff run` on all four configurations (`axc_tile`, `axc_array`, `axc_tile_eco`, `axc_array_eco`), then every project check on both releases; `SIGNOFF_RECORD=--record` and `SIGNOFF_RELEASE=--release` add the record and the release bars |
+| `make eco-source`, `make eco-tile`, `make eco-array-gds`, `make eco-checks`, `make eco-handoff HANDOFF_RUN=name` | release 1.1: the ECO patches applied to copies of `rtl/`, `tb/` and `model/` in `build/eco/source`, the scripted ECO on the release's routed tile with its finish and views, the array's GDS with the ECO tile, the project's checks on the ECO levels, and the hand-off of 1.1 |
 | `make handoff HANDOFF_RUN=name` | `build/handoff/<level>/` and `build/handoff/MANIFEST`, then `check-handoff-load` and its bad cases |
 | `make check-views`, `make check-views-array` | each level's views against its extracted layout |
 | `make array-clock-pins`, `make tile-unit-picture`, `make array-picture` | the tiles' clock pin arrivals, the pictures of the routed tile and array |
