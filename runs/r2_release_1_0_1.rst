@@ -59,9 +59,13 @@ its bad cases, in the same run:
 - the tile's views at SS, TT and FF with and without the derates (1,348 arcs
   each, within 10 ps, no hold arc over 1 ps optimistic), and its two bad
   views;
-- not finished when this record was written: the array's views against flat
-  timing (``make check-views-array``) and their bad case on the release
-  array (``make test-check-views-array``), then the hand-off.
+- the array's views against flat timing of the top and its twelve tiles
+  (``make check-views-array``) at SS, TT and FF with and without the derates,
+  3,276 arcs each within 10 ps and no hold arc over 1 ps optimistic.
+
+Not finished when this record was written: the array views' bad case on the
+release array (``make test-check-views-array``, whose late ``dec_valid[0]``
+view had been written), and then the hand-off.
 
 Hand-off
 --------

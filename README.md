@@ -34,9 +34,9 @@ OpenSTA. On a fresh clone of the commit, with an empty `build/` and `HOME`,
 `make signoff SIGNOFF_RELEASE=--release` was run in one piece: both levels
 passed sign-off under the release bars (`SIGNOFF PASS`, 30 checks at
 `axc_tile` and 31 at `axc_array`, the locked limits and the record of run r1
-compared), and the project checks passed up to the array's views. The
-array's views check, its bad case and `make handoff HANDOFF_RUN=r2` were
-still running when this was written (records in `runs/r2_release_1_0_1.rst`),
+compared), and every project check passed, the array's views at every
+corner included. The array views' bad case and `make handoff
+HANDOFF_RUN=r2` were still running when this was written (records in `runs/r2_release_1_0_1.rst`),
 so release 1.0.1 is not yet complete. The DEF and GDS of both levels and
 the tile's views equal release 1.0's by content checksum, so release 1.0's figures below stand, and
 nothing was recorded.
