@@ -256,9 +256,11 @@ While ``rst_n`` is low a port ignores its samples, holds ``dec_valid``,
 ``dec_level`` and ``dec_soft`` at 0, and its ring node answers every request
 for the tile with status 1. After the local reset ends the port behaves as follows:
 
-- Samples are accepted from the cycle after the local reset ends (the second
-  cycle after ``rst_n`` rises at the pin), and the first decision leaves five
-  cycles after the first accepted sample.
+- Samples and training events are taken from the cycle that the Viking-AXC
+  interface description gives after ``rst_n`` rises at the pin (Timing of
+  observable events). The chip must send none earlier, since an earlier one
+  may be ignored: a ``trn_restart`` that is ignored is lost, and its port
+  stays idle until the next one.
 - The accumulators are 0 and the port's sequencer is idle (adapt 0, step 6),
   so the port slices without prediction and does not adapt until the chip
   sends it a ``trn_restart`` event.
@@ -267,9 +269,13 @@ for the tile with status 1. After the local reset ends the port behaves as follo
 - The ring node answers status 1 until it sees ``ready``, about 16 ``clk``
   cycles plus two ``ring_clk`` periods after the local reset ends.
 
-While ``ring_rst_n`` is low the ring master ignores requests and ``ring_out``
-carries idle words. A request outstanding at the reset gets no reply, so the
-chip's ring agent must drop its own outstanding state when it resets the ring.
+While ``ring_rst_n`` is low ``ring_out`` carries idle words. After the pin
+rises the ring master takes requests only from the ring cycle that the
+interface description gives (Timing of observable events), and ``ring_in``
+must carry idle words until then: a data word with the frame bit set that
+reaches the master without its header would be taken as a request. A
+request outstanding at the reset gets no reply, so the chip's ring agent must
+drop its own outstanding state when it resets the ring.
 A write that the core side had served is kept, and the datapath,
 coefficients, counters and ``ERR_CONFIG`` run on.
 
@@ -331,14 +337,18 @@ Ring and host bus
 
 At most one ring request may be outstanding on the whole ring. The chip's
 ring agent must send a request on ``ring_in`` only after the reply to the
-previous one has appeared on ``ring_out``. A request that arrives earlier is
-dropped by the master, and the next reply carries ``overrun`` 1. A request and
-a reply are each a header and a data word in consecutive ``ring_clk`` cycles.
-A request header on ``ring_in`` in ring cycle ``r`` reaches
-``u_tile_i.ring_in`` in cycle ``r+2+i``. The reply latency is not fixed,
-because it includes the crossing to ``clk``, and no bound on it has been
-measured. Field layouts and the outcome of every collision are in the
-Viking-AXC interface description, sections Ring access and Requests that meet.
+previous one has appeared on ``ring_out``. A request sent earlier may be
+dropped by the master, with no reply, and reported by ``overrun`` 1 in a later
+reply; the interface description's table Requests that meet gives, by the
+cycle of arrival, which are dropped and which reply reports them. A request
+and a reply are each a header and a data word in consecutive ``ring_clk``
+cycles. A request header on ``ring_in`` in ring cycle ``r`` reaches
+``u_tile_i.ring_in`` in cycle ``r+2+i``. The reply latency depends on the tile and on the crossings to
+``clk`` and back, and is bounded by the figure in the interface description's
+table Timing of observable events, so a ring agent that has seen no reply
+header by then can take its request as lost. Field layouts and the outcome of
+every collision are in the Viking-AXC interface description, sections Ring
+access and Requests that meet.
 
 The 144-bit host transmit bus passes one plain register stage in each tile,
 so ``host_out`` on the east edge carries the value that ``host_in`` had on

@@ -102,8 +102,9 @@ Ring access
 A request is a header word and a data word on ``ring_in`` in consecutive
 ``ring_clk`` cycles. The reply appears on ``ring_out`` as a header and a data
 word in consecutive cycles. Field layouts are in the specification. The
-latency of a reply is not fixed, because it includes the crossing to the core
-clock. At most one request is outstanding on the whole ring.
+latency of a reply depends on the target tile and on the crossings to the core
+clock and back; its bound is in Timing of observable events. At most one
+request is outstanding on the whole ring.
 
 Requests that meet
 ------------------
@@ -111,8 +112,11 @@ Requests that meet
 ======================================= =============================================================
 case                                    outcome
 ======================================= =============================================================
-a second request before the reply       dropped by the master; the next reply has ``overrun`` 1
-to the first
+a second request before the reply       with the first request's reply header on ``ring_out`` in ring
+to the first                            cycle R, a request header on ``ring_in`` in R-3 or earlier is
+                                        dropped and that reply has ``overrun`` 1; one in R-2 is
+                                        dropped and the reply after that one has ``overrun`` 1; one in
+                                        R-1 or later is taken and answered
 two replies on the return path          cannot occur, because one request is outstanding at most
 COEF read and an LMS update of that     the read returns the accumulator before the update
 accumulator in the same cycle
@@ -133,7 +137,8 @@ ADAPT_HOLD bit set while ``adapt`` is   no update of that pair until both allow 
 0, or cleared while it is 0             register keeps its value whatever ``adapt`` is
 training restart and done events in     restart wins
 the same cycle
-done event while tracking               the step timer restarts; ``s`` is unchanged
+done event while tracking               the step timer restarts; ``s`` is unchanged, also in the cycle
+                                        in which the timer is at 1023
 control slot change while symbols are   an update uses the slot of the cycle in which it is applied
 in flight                               (the cycle in which symbol ``k+3`` is in S1)
 ``rst_n`` during a ring read            status 1, or status 0 with a value read before the reset
@@ -145,13 +150,19 @@ reset is asserted
 Timing of observable events
 ---------------------------
 
-============================================================ =========================
+============================================================ ==============================================
 event                                                        visible
-============================================================ =========================
+============================================================ ==============================================
 sample on ``smp_data`` with ``smp_valid`` in cycle t         decision in cycle t+5
 ``host_in`` of the array in cycle c                          ``host_out`` in cycle c+12
 training event in cycle c                                    slot at tile ``p`` in c+5+p
-``rst_n`` rising (the pin) in cycle c                        samples accepted from the
-                                                             cycle after the local reset
-                                                             ends (c+2 in the RTL)
-============================================================ =========================
+``rst_n`` rising (the pin) in cycle c                        samples and training events taken from cycle
+                                                             c+3 (c+2 in the RTL); those of cycles c and
+                                                             c+1 are ignored, and those of c+2 may be
+``ring_rst_n`` rising (the pin) in ring cycle c              requests taken from ring cycle c+3 (c+2 in the
+                                                             RTL); ``ring_in`` must carry idle words in
+                                                             ring cycles c to c+2
+request header on ``ring_in`` in ring cycle r                reply header on ``ring_out`` by ring cycle r+36
+                                                             (in the RTL, in r+12+2i for status 0 from tile
+                                                             i and in r+27 for status 2)
+============================================================ ==============================================

@@ -276,8 +276,9 @@ tracking   1      6 to 12 restart event: to training; done event: timer to 0
 
 Reset puts every sequencer in idle. A restart event wins over a done event in
 the same cycle. In tracking, the 10-bit step timer counts every cycle while
-``s`` is below 12; when it reaches 1023, ``s`` rises by one and the timer
-restarts, so ``s`` steps from 6 to 12 in 6 x 1024 cycles after the done event.
+``s`` is below 12; when it reaches 1023 in a cycle with no event, ``s`` rises
+by one and the timer restarts, so ``s`` steps from 6 to 12 in 6 x 1024 cycles
+after the done event.
 A restart returns ``s`` to 6. The step timer holds at 0 outside tracking and
 once ``s`` has reached 12.
 
@@ -306,7 +307,7 @@ The ring runs on ``ring_clk``. Words are 17 bits, 16 data bits and the frame
 bit as bit 16. A message is two words: a header with the frame bit set, and the
 data word that follows it in the next cycle. A word with the frame bit clear
 that does not follow a header is idle. The word after a header is always taken
-as its data word.
+as its data word, whatever its frame bit.
 
 Request header (bit 15 is 0):
 
@@ -332,8 +333,8 @@ bits    field             meaning
 7:0     ``address``       the request's address
 ======= ================= ==============================================
 
-The data word of a reply holds the read data, the written data for a write, and
-0 for status 1 or 2.
+The data word of a reply holds the read data for a read, the request's data
+word, as sent, for a write, and 0 for status 1 or 2.
 
 Addressing by hop count keeps the tiles identical. Each node registers the
 ring once in each direction. A node that receives a request header with
@@ -348,20 +349,22 @@ outstanding on the whole ring.
 A request header on the array's ``ring_in`` in ring cycle ``r`` is on
 ``u_tile_i.ring_in`` in cycle ``r+2+i``, where the node of tile ``i`` takes it,
 and its data word follows in cycle ``r+3+i``. Each node adds one cycle in each
-direction. Reply latency also includes the crossing to the core clock and is
-not fixed.
+direction. Reply latency also includes the crossings to the core clock and
+back; the Viking-AXC interface description bounds it (Timing of observable
+events).
 
 The node's reply header carries only the kind and the status; the master
 rebuilds the header for the west port from the request it holds. Data words
-that the master sends on have the frame bit clear. A reply header or a second
-header that arrives on the west port in place of a request is ignored, and a
-header on the return path with no request outstanding is ignored.
+that the master sends on have the frame bit clear. A reply header that arrives
+on the west port in place of a request is ignored, and a header on the return
+path with no request outstanding is ignored.
 
 The ring master accepts a request on the west port only when no request is
 outstanding. A request that arrives while one is outstanding is dropped, and
-the next reply carries ``overrun`` 1. The user must therefore send the next
-request only after the reply to the previous one. Every accepted request gets
-exactly one reply.
+a later reply carries ``overrun`` 1; which one depends on the cycle of arrival,
+as the interface description gives (Requests that meet). The user must
+therefore send the next request only after the reply to the previous one.
+Every accepted request gets exactly one reply.
 
 Crossing between the ring node and the core
 -------------------------------------------
@@ -403,8 +406,10 @@ Reset of one domain alone
 
 - The datapath valid bits, noise and sign histories, accumulators, counters,
   results, ``ERR_CONFIG``, ``ADAPT_HOLD``, control register, decision outputs, acknowledge,
-  ``armed`` and ``ready`` are cleared. Samples offered while the local reset is
-  asserted are ignored.
+  ``armed`` and ``ready`` are cleared. Samples and training events offered
+  while the local reset is asserted are ignored; after the pin rises they are
+  taken from the cycle that the interface description gives (Timing of
+  observable events).
 - The node answers requests with status 1 until ``ready`` is seen again, about
   16 cycles plus two ``ring_clk`` periods after the local reset ends. A
   request whose data word reaches the node while ``ready`` is low is answered
@@ -417,7 +422,11 @@ Reset of one domain alone
 ``ring_rst_n`` alone (the core runs on):
 
 - The master, the nodes and the ring registers are cleared, and the west port
-  sends idle words and ignores requests while the ring reset is asserted.
+  sends idle words while the ring reset is asserted. After the pin rises the
+  master takes requests only from the ring cycle that the interface
+  description gives (Timing of observable events); until then ``ring_in`` must
+  carry idle words, because the master, leaving its reset with no record of a
+  header, would take a data word with the frame bit set for a request header.
   A request outstanding at the reset gets no reply. A reset between a reply
   header and its data word leaves a header followed by an idle word.
 - The core side sees the request low, lowers its acknowledge and sets
