@@ -164,5 +164,7 @@ training event in cycle c                                    slot at tile ``p`` 
                                                              ring cycles c to c+2
 request header on ``ring_in`` in ring cycle r                reply header on ``ring_out`` by ring cycle r+36
                                                              (in the RTL, in r+12+2i for status 0 from tile
-                                                             i and in r+27 for status 2)
+                                                             i, or one or two cycles earlier if ``rst_n``
+                                                             falls after the core side has served the
+                                                             request, and in r+27 for status 2)
 ============================================================ ==============================================
